@@ -1,0 +1,237 @@
+Specification
+=============
+
+Shuksan-VRT is the layered motion-vector retimer of a 4K 240 Hz frame-rate
+converter. It projects the motion vectors of a previous and a next field onto
+an interpolated field at phase ``k/64``, keeps one foreground and one
+background vector for every 16x16 block of the interpolated field, and fills
+blocks that no vector reached with the median of their neighbours. A field is
+240 x 135 blocks and takes about 32,400 cycles of the 1.06 GHz core clock.
+
+The design is built on ASAP7 in three levels, each hardened on its own: the
+projection front end, four copies of a stripe partition, and the top. What is
+seen at the ports, the formats and the ordering rules are given in Interface;
+this manual gives the structure, the clocking and the physical plan.
+
+Levels
+------
+
+=====================  ==============================  ===========  ==============================
+Level                  Instances                       Cells (est)  Macros
+=====================  ==============================  ===========  ==============================
+``shuksan_vrt`` (top)  1                               12,000 own   none of its own
+``vrt_proj``           ``u_proj``                      19,000       none
+``vrt_stripe``         ``u_stripe0`` to ``u_stripe3``  21,000 each  4 ``fakeram_256x64``,
+                                                                    2 ``fakeregfile_64x64``
+=====================  ==============================  ===========  ==============================
+
+The estimates are the plan's. Measured counts, and the planned sizes
+corrected from them, are under Sizes. The stripe is instantiated four times
+with no parameter override; what differs between the copies (a neighbour on
+the west or east side) arrives on the static inputs ``has_west`` and
+``has_east``, which the top ties.
+
+The sizing parameter is ``PROJ_LANES`` in ``vrt_pkg``. One lane projects one
+source block, both layers, per cycle. Two lanes serve both streams at full
+rate. One lane alternates between the streams and halves the throughput.
+Three lanes would exceed what the two 64-bit source ports deliver, so the
+parameter takes 1 or 2.
+
+Data flow
+---------
+
+Front end (``vrt_proj``)
+  Two source interfaces (``vrt_src_if``) take the previous and next streams
+  through skid buffers, decode configuration words, count block positions in
+  stripe-interleaved order, keep each stream's row base and final row, and
+  stall a stream at a row start when the band is full. The projection lanes
+  (``vrt_proj_lane``) compute both layers' targets in exact integer arithmetic
+  and drop those outside the field. The request interface (``vrt_req_if``)
+  drives one credit-controlled request port per lane and layer, with four
+  credit counters each, and sends row and end-of-field markers to all four
+  stripes.
+
+Top (``shuksan_vrt``)
+  The crossbar (``vrt_xbar``) holds a 4-entry queue for each request port and
+  stripe, and for each of the eight destinations (four stripes by two layers)
+  an arbiter and an output register driving ``upd_*``. The collector
+  (``vrt_out_collect``) takes the stripes' beats in strict rotation and drives
+  ``out_*``. The read-return pipeline (``vrt_rr_pipe``) carries the 320-bit
+  bus across the die in two ``fab_clk`` stages. The top also holds the reset
+  controls of both domains, the minimum of the stripes' ``rel_row``, and the
+  neighbour ties.
+
+Stripe (``vrt_stripe``)
+  Each layer has a read-modify-write lane (``vrt_rmw_lane``) with a 4-entry
+  input buffer, two ``fakeram_256x64`` banks and a ``fakeregfile_64x64`` for
+  its hit flags. The readout (``vrt_readout``) reads final rows, exchanges
+  edge columns with the neighbours, fills empty blocks and sends 30 beats a
+  row to the collector.
+
+Band memory
+-----------
+
+Each layer keeps a rolling band of 16 block rows of 60 columns. Entry
+``(row, col)`` lies in bank ``(col >> 1) & 1``, word ``(row mod 16) * 15 +
+(col >> 2)``, half ``col & 1`` (bits 31:0 for the even column). 240 of 256
+words are used. A bank word therefore holds one column pair, which is what a
+readout beat needs. The hit flags of a band row are one word of the flag
+macro (word ``row mod 16``, bit ``col``), written with their bit mask. Words
+16 to 63 are unused.
+
+Update lane
+-----------
+
+====  ================================  =========================================
+Cycle Place                             Action
+====  ================================  =========================================
+0     front end output register         request leaves the front end
+1     crossbar queue                    stored; arbitrated for its destination
+2     stripe lane input buffer          received
+3     lane stage I                      bank and flag word read
+4     lane stage R                      forward, compare, merge
+5     lane stage W                      word and flag bit written at the edge
+                                        that ends the cycle
+====  ================================  =========================================
+
+Request to written entry is six cycles without contention. From stage I to
+stage W the latency is fixed and the lane never stalls. A bank cannot read
+and write in one cycle, so a request whose bank has a write in W waits in I.
+The word in W is forwarded into R when both address the same word, which is
+the update issued one cycle earlier, and the hit flag of the entry that W
+writes is forwarded with it. The word and entry matches are computed in I
+and registered, so stage R holds only the SRAM read data, the forward
+multiplexer, the record select, the 13-bit key compare and the merge
+multiplexer. An update two or more cycles earlier is already in the bank,
+because the later request waited in I while W wrote that bank.
+
+Markers travel the same path without a memory access. Each lane records the
+final row ``F`` of each source as markers leave W, so every request ahead of
+a marker has been written when the marker counts.
+
+Readout
+-------
+
+Row ``a`` is read out once it and row ``a + 1`` are final at both lanes, or
+row ``a`` alone if it is the last of its field. The readout first reads its
+own columns 0 and 59 of rows ``a - 1`` to ``a + 1`` and sends them with their
+hit flags to the west and east neighbours, three transfers to each side, then
+produces 30 beats in column order. It sends the edge data of row ``a`` only
+once the collector has freed every entry that held this stripe's beats of row
+``a - 1``. By the collector's rotation both neighbours have then used the
+previous row's edge data, so each receiver holds one row per side. The
+exchange cannot deadlock with the rotation: stripe ``s`` needs its west
+neighbour's row ``a`` edges for its first beat of row ``a``, and they were
+sent when the collector had taken the neighbour's last beat of row ``a - 1``,
+which comes earlier in the rotation.
+
+Bank and flag reads of the readout wait behind the lanes' stage I, and flag
+clears wait behind stage W. When row ``a`` is done, the hit flags of row
+``a - 1`` are cleared by one masked write and ``rel_row`` rises to ``a``.
+
+Rows in flight
+--------------
+
+With lock-step streams at source row ``s``, targets reach rows ``s - 4`` to
+``s + 4``. Row ``a`` is read out once row ``a + 1`` is final, which needs the
+markers of source row ``a + 5`` from both streams. The front end may start
+source row ``s`` while ``s + 4 - rel_row`` is at most 15, that is up to row
+``a + 10`` while row ``a`` is being read out (``rel_row = a - 1``). That
+leaves five rows of slack between the input and the readout, so the band does
+not stall the input in steady state.
+
+Throughput
+----------
+
+At two lanes each stream delivers one block a cycle, so a field takes 32,400
+cycles plus one marker cycle a source row, 32,535 in all, against the
+specification's bound of 34,000 cycles scaled to two lanes. Each stripe lane
+receives 0.5 requests a cycle on average. A request costs one read and at
+most one write of its bank, so each bank carries about 0.5 accesses a cycle
+from requests and 0.19 from the readout, which reads each word three times
+(as row ``a - 1``, ``a`` and ``a + 1``). The output needs 0.5 beats a cycle,
+one beat every 8 cycles from each stripe, against a peak of one every 4 that
+the rotation allows.
+
+Clocks
+------
+
+==========  ==========  ========  ==========================================
+Clock       Port        Period    Reaches
+==========  ==========  ========  ==========================================
+``clk``     ``clk``     943 ps    all logic but the read-return pipeline
+``fab_clk`` ``fab_clk`` 1250 ps   the read-return pipeline only
+==========  ==========  ========  ==========================================
+
+``clk`` and ``fab_clk`` are asynchronous, and no signal crosses between them.
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper
+``vrt_clock_gate``, with their test enable on ``scan_en``.
+
+Resets
+------
+
+``rst_n`` (core) and ``fab_rst_n`` (fabric) are asynchronous at the pins.
+Each passes a two-stage synchronizer (wrapper ``vrt_sync``) in the top, which
+``test_mode`` bypasses. The synchronized reset clears a port-enable flop at
+the next edge, which forces the domain's valid and ready outputs low, and
+reaches the logic one edge later. The top drives each partition's ``rst``
+from a flop and each partition captures it in one flop, while the top's own
+logic takes a copy delayed by the same two flops, so all logic of a domain
+enters and leaves reset at the same edge. Every flop resets synchronously,
+because no ASAP7 scan flop has an asynchronous reset. A reset pulse must last
+at least three cycles of its clock. What each reset does at the ports is
+given in Interface.
+
+Modes and scan
+--------------
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns
+and ``scan_en`` and ``test_mode`` are 1. Every flop is a scan flop
+(``SDFH``, which has only an inverted output, so chains invert). Chains are
+separate per clock, so no lockup latch is needed.
+
+=========  ======  ==============================================================
+Level      Chains  Ports
+=========  ======  ==============================================================
+stripe     4       ``scan_in[3:0]``, ``scan_out[3:0]``
+front end  4       ``scan_in[3:0]``, ``scan_out[3:0]``
+top        24      ``scan_in[15:0]`` to the stripes (4 each), ``[19:16]`` to the
+                   front end, ``[22:20]`` the top's ``clk`` chains, ``[23]`` the
+                   ``fab_clk`` chain
+=========  ======  ==============================================================
+
+Timing budgets
+--------------
+
+Targets are the specification's: setup at SS 0.63 V 100 C, hold also at FF,
+5% on-chip variation on cells and nets, setup uncertainty 30 ps on ``clk``
+and 35 ps on ``fab_clk``, hold uncertainty 8 ps, SLVT at most 25% of cells,
+core skew at most 100 ps across the hierarchy.
+
+The critical cycle is stage R: SRAM clock-to-output (218 ps in the
+typical-only view, 240 ps with its 10% derate), the forward multiplexer, the
+record select, the 13-bit key compare and the merge multiplexer, into the W
+register. About 500 ps of logic is expected against 913 ps after
+uncertainty. Figures that rest on the SRAM views are estimates, because the
+kit gives only a typical view of its memories.
+
+Every partition port is driven by a flop and captured by a flop through the
+top. The partition port budgets are derived in Constraints.
+
+The longest wires are the requests from the front end to stripes 0 and 3
+(about 200 um), the readout buses to the collector (up to 300 um), and the
+read-return stages (about 170 um apart, at 1250 ps).
+
+Power
+-----
+
+Partitions carry their grid up to M5, with M5 straps as pins. The top adds M6
+and M7 straps over the whole die, joined to the partitions' M5 straps, and
+brings the supplies out on M7. The SoC grid on M8 feeds the block where its
+straps cross the top's, and sign-off takes those crossings as the power
+sources. The static drop limit of 3% per rail is shared as 2% for the top and
+1% for each partition, since the drops of the levels add.
+
+Macro power is 4 mW for each ``fakeram_256x64`` and 1.5 mW for each
+``fakeregfile_64x64``, 19 mW a stripe and 76 mW in all. The logic is
+expected to add 70 to 110 mW at the typical corner.
