@@ -702,13 +702,13 @@ module vrt_readout
   end
 
   // edge rows are never overwritten before use
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     edge_w_in_valid |-> (west_count != 2'd3) && !consume_west);
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     edge_e_in_valid |-> (east_count != 2'd3) && !consume_east);
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     credits <= 3'(COLLECT_FIFO_DEPTH));
 
 endmodule

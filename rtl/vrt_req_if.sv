@@ -55,7 +55,7 @@ module vrt_req_if
         end
       end
 
-      a_credit_bound: assert property (@(posedge clk) disable iff (rst) credit_count[layer][s] <= CREDIT_RESET);
+      a_credit_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) credit_count[layer][s] <= CREDIT_RESET);
     end
 
     assign layer_ok[layer] = ~cand_keep[layer] | has_credit[layer][cand_stripe[layer]];

@@ -11,7 +11,6 @@ module vrt_rr_pipe
   output logic [RR_W-1:0] out_data
 );
 
-  logic            live;
   logic            stage1_load;
   logic            stage2_load;
   logic            stage1_clk;
@@ -21,11 +20,11 @@ module vrt_rr_pipe
   logic            stage2_valid;
   logic [RR_W-1:0] stage2_data;
 
-  // Loads stop at the edge where the ports close, not one edge later, so that
-  // out_data never takes a word that out_valid does not show.
-  assign live = port_en_next & ~rst;
-  assign stage1_load = in_valid & live;
-  assign stage2_load = stage1_valid & live;
+  // The output stage stops loading at the edge where the ports close, so that
+  // out_data never takes a word that out_valid does not show. The valid flops
+  // are held clear through the reset, which drops every word in flight.
+  assign stage1_load = in_valid;
+  assign stage2_load = stage1_valid & port_en_next;
 
   vrt_clock_gate u_stage1_gate (
     .clk     (clk),

@@ -225,8 +225,10 @@ module vrt_src_if
   // row and band checks
   assign item_free = ~item_valid | item_ready;
   assign row_start = (col == '0) & (stripe == '0);
+  // The band gap is unsigned. It is never negative, and after an early field
+  // start it reaches 140 (row 135 against 255), which a signed compare passes.
   assign band_gap = abs_row + 8'd4 - rel_row;
-  assign band_ok = band_gap[ROW_W-1] | (band_gap[ROW_W-2:4] == '0);
+  assign band_ok = (band_gap[ROW_W-1:4] == '0);
   assign row_end = (stripe == STRIPE_W'(STRIPES - 1)) & (col == COL_W'(STRIPE_COLS - 1));
   assign field_end = row_end & (row == LAST_ROW_OFFSET);
   assign row_final = abs_row - 8'd4;
@@ -318,8 +320,8 @@ module vrt_src_if
     end
   end
 
-  // checks
-  a_fifo_bound: assert property (@(posedge clk) disable iff (rst) fifo_count <= 3'(DEPTH));
-  a_no_push_full: assert property (@(posedge clk) disable iff (rst) !(push && (fifo_count == 3'(DEPTH)) && !pop));
+  // checks, off until the reset is known
+  a_fifo_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) fifo_count <= 3'(DEPTH));
+  a_no_push_full: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && (fifo_count == 3'(DEPTH)) && !pop));
 
 endmodule

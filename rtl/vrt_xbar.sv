@@ -151,7 +151,7 @@ module vrt_xbar
         end
       end
 
-      a_credit_bound: assert property (@(posedge clk) disable iff (rst) credit_count <= CREDIT_RESET);
+      a_credit_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) credit_count <= CREDIT_RESET);
     end
   end
 
