@@ -54,8 +54,9 @@ Case   Failing case                                Severity  Fix                
 =====  ==========================================  ========  ==========================================  ==========================================
 S1     A core reset while the streams are one      serious   Field-start words carry a field number      Bench run ``resync``; message model.
        field apart restarts them one field                   modulo 16. After reset the stream with the
-       apart for good, and the stripes pair                  older number discards until it matches,
-       field N+2 with N+1.                                   while the other holds.
+       apart for good, and the stripes pair                  older number discards until its next field
+       field N+2 with N+1.                                   start while the other holds, and the
+                                                             numbers are compared again.
 S2     The asynchronous reset pin forces valid     serious   Assertion is synchronized too. Valid and    Bench assertion on handshakes during
        and ready low at an arbitrary time, so a              ready outputs fall from a flop at the       reset; runs ``core_reset`` and
        neighbour that samples them with its own              third edge after the pin falls, and the     ``fab_reset``.

@@ -303,8 +303,11 @@ field, and columns outside the field, count as having no hit flag. When row
 ``a`` is done the stripe clears the hit flags of row ``a - 1`` and raises
 ``rel_row`` to ``a``. After reset ``rel_row`` is 255.
 
-A stream starts source row ``s`` only if ``s + 4 - rel_row`` is at most 15,
-with ``rel_row`` the minimum over the four stripes.
+A stream starts source row ``s`` only if ``s + 4 - rel_row``, taken modulo
+256 as an unsigned number, is at most 15, with ``rel_row`` the minimum over
+the four stripes. The difference is never negative, because no stripe
+releases a row that a stream can still target, and it can reach 140 when a
+field starts early while the band still holds rows of the closed field.
 
 Where requests meet
 -------------------

@@ -1,0 +1,49 @@
+include = "signoff/shuksan_vrt.limits.toml"
+design = "designs/shuksan_vrt.json"
+patience = 3
+
+[files]
+synth = "build/shuksan_vrt/1_synth.v"
+def = "build/shuksan_vrt/6_final.def"
+gds = "build/shuksan_vrt/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "vrt_proj"
+lef = "build/views/vrt_proj.lef"
+gds = "build/vrt_proj/6_final.gds"
+lib = { slow = "build/views/vrt_proj_ss.lib", fast = "build/views/vrt_proj_ff.lib" }
+
+[[macro]]
+name = "vrt_stripe"
+lef = "build/views/vrt_stripe.lef"
+gds = "build/vrt_stripe/6_final.gds"
+lib = { slow = "build/views/vrt_stripe_ss.lib", fast = "build/views/vrt_stripe_ff.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/shuksan_vrt_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shuksan_vrt_shift.sdc"]
+
+# resets are asynchronous pins, each into its own two-stage synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, synchronized in the top"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement"

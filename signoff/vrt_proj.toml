@@ -1,0 +1,63 @@
+include = "signoff/vrt_proj.limits.toml"
+design = "designs/vrt_proj.json"
+
+[files]
+synth = "build/vrt_proj/1_synth.v"
+def = "build/vrt_proj/6_final.def"
+gds = "build/vrt_proj/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vrt_proj_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vrt_proj_shift.sdc"]
+
+# partition port budgets (see Constraints, Partition ports)
+[[timing.port]]
+name = "src_*"
+modes = ["func"]
+input_ns = [0.0, 0.520]
+output_ns = [0.0, 0.520]
+
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+input_ns = [0.0, 0.663]
+output_ns = [0.0, 0.663]
+
+[[timing.port]]
+name = "rel_row*"
+modes = ["func"]
+input_ns = [0.0, 0.663]
+
+[[timing.port]]
+name = "rst"
+modes = ["func"]
+input_ns = [0.0, 0.663]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement"
