@@ -614,8 +614,10 @@ module vrt_readout
   assign out_rec = m2_center_flag ? m2_center : fill_rec;
 
   always_ff @(posedge clk) begin
-    if (m2_valid) begin
-      rd_data[m2_item*REC_W +: REC_W] <= out_rec;
+    for (int item = 0; item < 4; item++) begin
+      if (m2_valid && (m2_item == 2'(item))) begin
+        rd_data[item*REC_W +: REC_W] <= out_rec;
+      end
     end
   end
 
