@@ -51,7 +51,8 @@ foreach box $env(BLACKBOXES) {
 read_rtl -top $top {*}$env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $env(SDC)
 
-synthesize -effort high
+# The inner stages guide the equivalence check of the layout's netlist.
+synthesize -effort high -stages $build_dir/stages
 
 write_netlist $build_dir/1_synth.v
 report_results > $build_dir/reports/synth_summary.rpt
