@@ -1,0 +1,189 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+.DEFAULT_GOAL := all
+
+BUILD ?= build
+
+include tools/tools.mk
+-include model/murphi/model.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export THREADS PLATFORM_DIR
+
+# levels
+LEVELS := $(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk))
+PARTITIONS := vrt_stripe vrt_proj
+include $(foreach level,$(LEVELS),flow/$(level)/config.mk)
+
+# layouts are drawn by OpenROAD from each stage's DEF, and streamed to GDS
+# by KLayout's Python module
+IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+PYTHON_EXE ?= python3
+
+# stages after synthesis, in order: name, script, database
+PNR_STAGES := floorplan scan_swap pdn global_place scan_stitch repair detail_place \
+  clock_tree hold global_route detail_route route_repair fill final
+floorplan_DB := 2_1_floorplan
+scan_swap_DB := 2_2_scan_swap
+pdn_DB := 2_3_pdn
+global_place_DB := 3_1_global_place
+scan_stitch_DB := 3_2_scan_stitch
+repair_DB := 3_3_repair
+detail_place_DB := 3_4_detail_place
+report_DB := 3_5_report
+clock_tree_DB := 4_1_cts
+hold_DB := 4_2_hold
+global_route_DB := 5_1_global_route
+detail_route_DB := 5_2_detail_route
+route_repair_DB := 5_3_route_repair
+fill_DB := 5_4_fill
+final_DB := 6_final
+
+floorplan_FROM := 1_synth.v
+scan_swap_FROM := $(floorplan_DB).odb
+pdn_FROM := $(scan_swap_DB).odb
+global_place_FROM := $(pdn_DB).odb
+scan_stitch_FROM := $(global_place_DB).odb
+repair_FROM := $(scan_stitch_DB).odb
+detail_place_FROM := $(repair_DB).odb
+report_FROM := $(detail_place_DB).odb
+clock_tree_FROM := $(detail_place_DB).odb
+hold_FROM := $(clock_tree_DB).odb
+global_route_FROM := $(hold_DB).odb
+detail_route_FROM := $(global_route_DB).odb
+route_repair_FROM := $(detail_route_DB).odb
+fill_FROM := $(route_repair_DB).odb
+final_FROM := $(fill_DB).odb
+
+# a level's own script of a stage takes the place of the generic one
+stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/scripts/$(2).tcl)
+
+# what every layout stage reads besides its own script and the stage before
+level_files = flow/scripts/platform.tcl $(PNR_HOOKS) $(wildcard flow/$(1)/*.tcl flow/$(1)/*.mk) $(wildcard constraints/$(1)_*.sdc) $($(1)_DEPENDS)
+
+# A stage runs again only when the checksum of its inputs changes. The
+# .sum file is rewritten only then, so its date alone drives make.
+define checksum
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(1); } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# synthesis
+$(BUILD)/%/.synth.sum: $$($$*_RTL) $(SYNTH_SCRIPT) tools/tools.mk flow/$$*/config.mk $$(wildcard constraints/$$*_func.sdc) $$($$*_DEPENDS) FORCE
+	$(call checksum,'$($*_TOP)' '$($*_BLACKBOXES)' '$($*_MACROS)' '$($*_RESETS)' '$(SYNTH_VERSION)')
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/.synth.sum
+	@mkdir -p $(@D)/reports
+	LEVEL=$* TOP='$($*_TOP)' RTL_FILES='$($*_RTL)' BLACKBOXES='$($*_BLACKBOXES)' RESETS='$($*_RESETS)' \
+	MACROS='$($*_MACROS)' SDC=constraints/$*_func.sdc BUILD_DIR=$(@D) \
+	$(SYNTH_RUN) > $(@D)/1_synth.log 2>&1 || { tail -30 $(@D)/1_synth.log; exit 1; }
+	@cat $(@D)/reports/synth_vt.rpt
+
+# layout stages
+define pnr_stage
+$$(BUILD)/%/.$(1).sum: $$$$(call stage_script,$$$$*,$(1)) $$$$(call level_files,$$$$*) $$(BUILD)/%/$$($(1)_FROM) FORCE
+	$$(call checksum,'$$(PNR_VERSION)')
+
+$$(BUILD)/%/$$($(1)_DB).odb: $$(BUILD)/%/.$(1).sum
+	@mkdir -p $$(@D)/reports $$(@D)/images
+	LEVEL=$$* TOP='$$($$*_TOP)' MACROS='$$($$*_MACROS)' BUILD_DIR=$$(@D) FLOW_DIR=flow/$$* \
+	IN_DB=$$(@D)/$$($(1)_FROM) OUT_DB=$$@ STAGE=$$($(1)_DB) \
+	$$(PNR_RUN) $$(PNR_LOG) $$(@D)/$$($(1)_DB).log $$(call stage_script,$$*,$(1)) > /dev/null \
+	  || { tail -40 $$(@D)/$$($(1)_DB).log; exit 1; }
+	LEVEL=$$* DEF=$$(@D)/$$($(1)_DB).def IMAGE=$$(@D)/images/$$($(1)_DB).png MACROS='$$($$*_MACROS)' \
+	VIEW_LEFS='$$(filter %.lef,$$($$*_DEPENDS))' $$(IMAGE_RUN) flow/scripts/image.tcl > $$(@D)/images/$$($(1)_DB).log 2>&1 \
+	  || { tail -20 $$(@D)/images/$$($(1)_DB).log; exit 1; }
+endef
+$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(stage))))
+
+# timing after placement, with scan and clock gates in
+$(BUILD)/%/.report.sum: flow/scripts/report.tcl $$(call level_files,$$*) $(BUILD)/%/$(detail_place_DB).odb FORCE
+	$(call checksum,'$(PNR_VERSION)')
+
+$(BUILD)/%/reports/placed_timing.rpt: $(BUILD)/%/.report.sum
+	LEVEL=$* TOP='$($*_TOP)' MACROS='$($*_MACROS)' BUILD_DIR=$(BUILD)/$* FLOW_DIR=flow/$* \
+	IN_DB=$(BUILD)/$*/$(detail_place_DB).odb OUT_REPORT=$@ STAGE=$(report_DB) \
+	$(PNR_RUN) $(PNR_LOG) $(BUILD)/$*/$(report_DB).log flow/scripts/report.tcl > /dev/null \
+	  || { tail -40 $(BUILD)/$*/$(report_DB).log; exit 1; }
+	@grep -A12 "^summary" $@ || true
+
+# layout in GDS, the kit's cells merged into the final DEF
+$(BUILD)/%/.gds.sum: flow/scripts/gds.py $(BUILD)/%/$(final_DB).odb FORCE
+	$(call checksum,'$($*_MACROS)')
+
+$(BUILD)/%/$(final_DB).gds: $(BUILD)/%/.gds.sum
+	PLATFORM_DIR=$(PLATFORM_DIR) TOP='$($*_TOP)' MACROS='$($*_MACROS)' DEF=$(@D)/$(final_DB).def GDS=$@ \
+	$(PYTHON_EXE) flow/scripts/gds.py > $(@D)/$(final_DB)_gds.log 2>&1 || { tail -20 $(@D)/$(final_DB)_gds.log; exit 1; }
+
+# views of a partition for the level above: LEF abstract and Liberty at
+# each corner, each in a session of its own
+VIEW_CORNERS := ss ff tt
+VIEWS := $(BUILD)/views
+
+$(VIEWS)/%.lef: flow/scripts/abstract.tcl $(BUILD)/%/$(final_DB).odb
+	@mkdir -p $(@D)
+	LEVEL=$* TOP='$($*_TOP)' MACROS='$($*_MACROS)' BUILD_DIR=$(BUILD)/$* STAGE=abstract \
+	IN_DB=$(BUILD)/$*/$(final_DB).odb OUT=$@ \
+	$(PNR_RUN) $(PNR_LOG) $(@D)/$*_lef.log flow/scripts/abstract.tcl > /dev/null \
+	  || { tail -20 $(@D)/$*_lef.log; exit 1; }
+
+define timing_view
+$$(VIEWS)/%_$(1).lib: flow/scripts/timing_view.tcl constraints/%_func.sdc $$(BUILD)/%/$$(final_DB).odb
+	@mkdir -p $$(@D)
+	LEVEL=$$* TOP='$$($$*_TOP)' MACROS='$$($$*_MACROS)' BUILD_DIR=$$(BUILD)/$$* STAGE=view_$(1) CORNER=$(1) \
+	IN_DB=$$(BUILD)/$$*/$$(final_DB).odb OUT=$$@ \
+	$$(PNR_RUN) $$(PNR_LOG) $$(@D)/$$*_$(1).log flow/scripts/timing_view.tcl > /dev/null \
+	  || { tail -20 $$(@D)/$$*_$(1).log; exit 1; }
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
+
+# targets per level
+define level_targets
+.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-place $(1)-all $(1)-check $(1)-clean
+.PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-eqcheck
+$(1)-synth: $$(BUILD)/$(1)/1_synth.v
+$(1)-floorplan: $$(BUILD)/$(1)/$$(pdn_DB).odb
+$(1)-place: $$(BUILD)/$(1)/reports/placed_timing.rpt
+$(1)-cts: $$(BUILD)/$(1)/$$(hold_DB).odb
+$(1)-groute: $$(BUILD)/$(1)/$$(global_route_DB).odb
+$(1)-route: $$(BUILD)/$(1)/$$(route_repair_DB).odb
+$(1)-final: $$(BUILD)/$(1)/$$(final_DB).odb
+$(1)-gds: $$(BUILD)/$(1)/$$(final_DB).gds
+$(1)-views: $$(VIEWS)/$(1).lef $$(foreach corner,$$(VIEW_CORNERS),$$(VIEWS)/$(1)_$$(corner).lib)
+$(1)-eqcheck: $$(BUILD)/$(1)/eqcheck/passed
+$(1)-all $(1): $(1)-place
+$(1)-check: $$(if $$(CHECK_DB),$$(CHECK_DB),$(1)-place)
+	LEVEL=$(1) BUILD_DIR=$$(BUILD)/$(1) FLOW_DIR=flow/$(1) DB=$$(or $$(CHECK_DB),$$(BUILD)/$(1)/$$(detail_place_DB).odb) \
+	$$(PNR_RUN) $$(PNR_LOG) $$(BUILD)/$(1)/check_floorplan.log scripts/check_floorplan.tcl
+$(1)-clean:
+	rm -rf $$(BUILD)/$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
+
+.PHONY: all synth floorplan place check route gds views ci
+all: $(PARTITIONS)
+synth: $(addsuffix -synth,$(PARTITIONS))
+floorplan: $(addsuffix -floorplan,$(PARTITIONS))
+place: $(addsuffix -place,$(PARTITIONS))
+check: $(addsuffix -check,$(PARTITIONS))
+route: $(addsuffix -route,$(PARTITIONS))
+gds: $(addsuffix -gds,$(PARTITIONS))
+views: $(addsuffix -views,$(PARTITIONS))
+
+# Continuous integration: the stripe through global placement with its
+# chains stitched, that netlist proven equal to the RTL, and the floorplan
+# and scan check on the legal placement that follows. The keep-outs hold
+# only once the cells stand in rows.
+CI_LEVEL := vrt_stripe
+ci: $(BUILD)/$(CI_LEVEL)/eqcheck/passed
+	$(MAKE) $(CI_LEVEL)-check
+
+.PRECIOUS: $(BUILD)/%/1_synth.v $(BUILD)/%/.synth.sum $(BUILD)/%/reports/placed_timing.rpt $(BUILD)/%/.report.sum \
+  $(foreach stage,$(PNR_STAGES),$(BUILD)/%/$($(stage)_DB).odb $(BUILD)/%/.$(stage).sum) \
+  $(BUILD)/%/$(final_DB).gds $(BUILD)/%/.gds.sum

@@ -1,0 +1,101 @@
+Constraints
+===========
+
+Shuksan-VRT runs on the core clock ``clk`` and, in the top's read-return
+pipeline only, on the fabric clock ``fab_clk``. Each level has one SDC file
+for each mode, ``constraints/LEVEL_MODE.sdc``, arranged by clock and then by
+interface. Times are in ps and loads in fF, as in the ASAP7 libraries.
+
+=============  ==========================  ==============================
+Mode           Clocks                      Scan controls
+=============  ==========================  ==============================
+``func``       ``clk`` 943, ``fab_clk``    ``scan_en`` and ``test_mode``
+               1250 (top only)             at 0
+``shift``      both at 10000               both at 1
+=============  ==========================  ==============================
+
+Margins
+-------
+
+Every level uses the same margins in both modes: a setup uncertainty of
+30 ps on ``clk`` and 35 ps on ``fab_clk``, a hold uncertainty of 8 ps, and
+timing derates of 0.95 (early) and 1.05 (late) on cell and net delays. The
+memories (``fakeram_256x64``, ``fakeregfile_64x64``) have a typical view
+only, so their cell delays are derated by 0.90 and 1.10 instead. Every input
+is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF.
+
+Port budgets count from the mean clock arrival at the registers. Each file
+sources ``/opt/signoff/sdc.tcl`` after the clocks, case analysis, drivers
+and loads, and gives its port delays relative to ``[at_mean_arrival CLOCK]``.
+
+``clk`` and ``fab_clk`` are asynchronous, and no signal crosses between
+them, so the top declares them as asynchronous clock groups in both modes.
+
+Top ports
+---------
+
+=====================================  ========  ======  =======
+Ports                                  Clock     Input   Output
+=====================================  ========  ======  =======
+``src_*`` (source streams)             clk       420     420
+``out_*`` (output stream)              clk       360     360
+``rr_*`` (read return)                 fab_clk   500     500
+=====================================  ========  ======  =======
+
+Each is the ``-max`` delay; every ``-min`` delay is 0. ``rst_n`` and
+``fab_rst_n`` are asserted asynchronously and released through a
+synchronizer. They are bounded by a ``set_max_delay`` of one period of their
+clock with ``-ignore_clock_latency``, and have no hold check.
+
+Partition ports
+---------------
+
+Every partition port that the ``func`` mode times is driven by a flop and
+captured by a flop, in another partition or in the top. Such a path has
+943 ps less 30 ps of setup uncertainty, 913 ps in all, which is shared out
+as follows.
+
+=====================================  =========
+Share                                  ps
+=====================================  =========
+driving partition, clock to pin        250
+top (wires, repeaters, its own logic)  413
+receiving partition, pin to flop       250
+=====================================  =========
+
+A partition therefore sees each input arrive 663 ps after the clock
+(913 - 250) and must deliver each output 663 ps before the next edge. The
+top's share covers the longest wires of the plan: the requests from the
+front end to stripes 0 and 3 (about 200 um) and the edge exchange between
+neighbouring stripes. Partition inputs have a ``-min`` delay of 0, so each
+partition keeps its own hold margin at its pins.
+
+The synchronized reset ``rst`` of each partition is a partition input like
+the others, since the top drives it from a flop and every partition
+registers it before use. One group differs from this rule:
+
+=====================================  ======  =============================
+Ports                                  Delay   Reason
+=====================================  ======  =============================
+``src_*`` of ``vrt_proj``              520     the top's 420 ps and 100 ps
+                                               of wire from the north pins
+=====================================  ======  =============================
+
+Static and test inputs
+----------------------
+
+In ``func`` mode ``scan_en`` and ``test_mode`` are held at 0 by case
+analysis. The chains carry no data there, so paths from ``scan_in`` and to
+``scan_out`` are false paths. ``has_west`` and ``has_east`` are tied to
+constants by the top and get no budget. They are bounded by a
+``set_max_delay`` of one period and have no hold check, so no endpoint is
+left unconstrained.
+
+In ``shift`` mode both clocks run at 10 ns and every port, resets and scan
+ports included, has a budget of 3000 ps in and out. On the top,
+``scan_in[23]`` and ``scan_out[23]`` belong to the ``fab_clk`` chain and are
+timed on that clock.
+
+The layout flow reads the ``func`` file with the case analysis on
+``scan_en`` and ``test_mode`` removed, so that shift paths get hold repair
+and the scan enable gets its buffer tree.

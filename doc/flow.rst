@@ -1,0 +1,262 @@
+Implementation flow
+===================
+
+Every level of Shuksan-VRT is built by the same sequence of stage scripts,
+driven by make from the repository root. Each stage reads the database of
+the stage before it and writes its own database, a DEF and a layout picture
+into ``build/LEVEL/``. The tools behind each step, with their versions and
+options, are listed in ``tools/README.rst``.
+
+Running
+-------
+
+==========================  ==================================================
+Target                      What it builds
+==========================  ==================================================
+``make LEVEL-synth``        the synthesized netlist ``1_synth.v``
+``make LEVEL-floorplan``    outline, macros, pins, taps, scan flops and grid
+``make LEVEL-place``        placement with scan chains stitched, and the
+                            timing report after placement
+``make LEVEL``              the same as ``LEVEL-place``
+``make LEVEL-cts``          clock tree and hold repair
+``make LEVEL-groute``       global routes, with timing repaired on them
+``make LEVEL-route``        detailed routes
+``make LEVEL-final``        fill, and the final database, DEF, netlist and
+                            SPEF
+``make LEVEL-gds``          ``6_final.gds``
+``make LEVEL-views``        the level's LEF abstract and Liberty views in
+                            ``build/views/``
+``make LEVEL-eqcheck``      equivalence of the netlist after the scan stitch
+                            with the RTL
+``make LEVEL-check``        the floorplan and scan check on the placed design
+``make LEVEL-clean``        removes ``build/LEVEL``
+``make all``                both partitions through placement
+``make route``, ``gds``,    both partitions through that step
+``views``
+``make ci``                 the checks of continuous integration, below
+==========================  ==================================================
+
+``LEVEL`` is ``vrt_stripe``, ``vrt_proj`` or ``shuksan_vrt``. ``THREADS``
+(default 4) sets the thread count of every tool, for example
+``make vrt_stripe THREADS=8``.
+
+A stage runs again only when the content of one of its inputs changes: its
+script, ``flow/scripts/platform.tcl``, the tool hooks, any file in
+``flow/LEVEL/``, the level's constraints, the previous stage's output or the
+tool's version. Make keeps a checksum of these in ``build/LEVEL/.STAGE.sum``
+and rewrites it only when the checksum changes, so touching a file without
+changing it rebuilds nothing, and an edit restarts the flow at the first
+stage that reads the edited file.
+
+Stages
+------
+
+======================  ===============================  ==========================
+Script                  Output                           Work
+======================  ===============================  ==========================
+synthesis script        ``1_synth.v``                    netlist and cell reports
+``floorplan.tcl``       ``2_1_floorplan.odb``            outline, rows, tracks,
+                                                         macros, pins, taps
+``scan_swap.tcl``       ``2_2_scan_swap.odb``            flops swapped to scan flops
+``pdn.tcl``             ``2_3_pdn.odb``                  power grid
+``global_place.tcl``    ``3_1_global_place.odb``         first global placement
+``scan_stitch.tcl``     ``3_2_scan_stitch.odb``          chains stitched by
+                                                         location, placement refined
+``repair.tcl``          ``3_3_repair.odb``               repair of design and timing
+``detail_place.tcl``    ``3_4_detail_place.odb``         legal placement
+``report.tcl``          ``reports/placed_timing.rpt``    setup and hold at SS and FF
+``clock_tree.tcl``      ``4_1_cts.odb``                  clock tree, memories on it,
+                                                         setup repair
+``hold.tcl``            ``4_2_hold.odb``                 hold repair
+``global_route.tcl``    ``5_1_global_route.odb``         global routes, repair on
+                                                         them
+``detail_route.tcl``    ``5_2_detail_route.odb``         detailed routes
+``fill.tcl``            ``5_3_fill.odb``                 filler cells in every gap
+``final.tcl``           ``6_final.odb``                  final DEF, netlist, SPEF
+                                                         and timing report
+``gds.py``              ``6_final.gds``                  the kit's cells merged
+``abstract.tcl``        ``build/views/LEVEL.lef``        LEF abstract
+``timing_view.tcl``     ``build/views/LEVEL_CORNER.lib`` Liberty view of a corner
+======================  ===============================  ==========================
+
+Every database has a DEF and a Verilog netlist beside it
+(``2_1_floorplan.def``, ``2_1_floorplan.v`` and so on), a picture in
+``images/`` and a log. Reports go to ``reports/``. The netlists leave out
+taps and fillers.
+
+Each stage stops with an error when its result is unusable: a name in the
+constraints that matches nothing, a macro outside the core, off the
+manufacturing grid, overlapping another or not fixed, a supply pin on no
+supply net, a grid that ``check_power_grid`` finds open, an illegal
+placement, any overflow in global routing, or a row that is not full after
+fill. After the scan stitch, ``check_setup`` must find nothing, with the
+scan controls held as in the ``func`` mode.
+
+Clock tree
+----------
+
+The memories' clock pins are taken off ``clk`` before the tree is built, so
+that the tree builder does not give them a tree of their own. The tree is
+built with a skew limit (``clock_max_skew``, 30 ps) and a slew aim at the
+register pins (``clock_max_slew``, 50 ps), with clock wires estimated on
+M5. Each memory clock pin then gets a buffer of the size of the nearest leaf
+buffer that no clock gate follows, fed from that leaf's own input, so that
+the memories are clocked at the registers' level. The buffer stands beside
+the pin, outside the keep-out.
+
+Once the tree stands, the constraints are read again with
+``clock_tree_built`` set, so that the port delays count from the mean clock
+arrival at the registers, as sign-off reads them. Setup is then repaired.
+From there on the estimates follow the kit's extraction rules.
+
+Hold is repaired at every corner, the FF corner binding, with a margin of
+``hold_margin`` (15 ps). The memories ask for 50 ps of hold at each input,
+so their input nets carry most of the hold buffers. Setup and hold are
+repaired again on the global routes, where any overflow stops the flow.
+
+Routing
+-------
+
+The partitions route signals on M2 to M5, with cell pins reached on M1, and
+clocks on M4 and M5. Global routing takes 25% off every layer's capacity.
+The router's remaining violations are written to ``reports/route_drc.rpt``
+and counted in the log (``router violations``). Filler cells of every
+threshold voltage then fill every gap, since the rows must be continuous.
+
+The final stage writes ``6_final.odb``, ``6_final.def`` and ``6_final.v``
+before it extracts parasitics with the kit's rules, because extraction
+drops the router's patches. It then writes ``6_final.spef`` and
+``reports/final_timing.rpt``.
+
+GDS and views
+-------------
+
+``6_final.gds`` is streamed by KLayout from the final DEF, with the kit's
+layer map and the LEF files named by full path, and the kit's cell GDS
+merged in. ``fakeram_256x64`` and ``fakeregfile_64x64`` have no layout in
+the kit and stay empty cells. The merge fails on any other cell without
+layout.
+
+The views for the level above are written from ``6_final.odb``: the LEF
+abstract by ``write_abstract_lef``, and one Liberty file for each of SS, FF
+and TT by ``write_timing_model``. Each Liberty view is written in a session
+that loads only its own corner's libraries and the extracted SPEF, because
+with several corners loaded the fast view takes the slow clock-to-output.
+The constraints for the views are the level's ``func`` file less its
+``set_driving_cell`` lines, which the model would count into every arc from
+the clock port. That file is kept beside the view
+(``build/views/LEVEL_CORNER.sdc``).
+
+Continuous integration
+----------------------
+
+``make ci`` takes the stripe through the scan stitch, the last global
+placement, with the checks above. Equivalence checking then proves that
+stage's netlist equal to the RTL, with ``scan_en`` held at 0 and the scan
+outputs taken off both designs, since the RTL ties them and the chains
+drive them. The floorplan and scan check then runs on the legal placement
+that follows (``3_4_detail_place``), since the keep-outs around the macros
+hold only once every cell stands in a row. Any failure stops ``make ci``
+with an error.
+
+Scan
+----
+
+Synthesis maps every flop to ``DFFHQN*``. After the floorplan each one is
+replaced by the ``SDFH*`` of the same drive and threshold voltage, with
+``SE`` on ``scan_en``. After the first global placement the scan flops are
+ordered along bands 5 um tall, west to east and back, and the order is cut
+into four chains of equal length, ``scan_in[i]`` to ``scan_out[i]``.
+``SDFH`` has only ``QN``, so each chain inverts at every flop. The tie
+cells that held the scan outputs are removed. The order of each chain is
+written to ``reports/scan_chains.txt``, from the scan input to the scan
+output, and the placement is then refined with timing.
+
+Outlines
+--------
+
+Each partition's core is sized from its synthesized standard-cell area,
+so that this area fills the target share of the rows left after the macros
+and their keep-outs are cut out (53% in the stripe, 58% in the front end).
+Scan flops, buffers and repair come on top of that. The core is a whole
+number of sites (0.054 um) and rows (0.27 um), and the die adds a margin
+of 0.54 um on every side, which keeps the outer supply rails inside it.
+
+The stripe's height is fixed by its macro columns: flags (28 um), bank 1
+and bank 0 (42 um each), 0.192 um apart, make 112.38 um, and the 15.6 um
+above them hold the edge pins, so the core has 474 rows (127.98 um). The
+gap keeps a wire on a macro's lowest pin, 0.048 um above its edge, clear of
+the obstruction of the macro below by more than the wide-metal spacing of
+M4 (0.072 um). The width follows from the area:
+
+==========================================  ============  ============
+Figure                                      vrt_stripe    vrt_proj
+==========================================  ============  ============
+synthesized standard-cell area (um2)        1986          904
+macros (um2)                                3277          0
+keep-outs of 2 um around the macros (um2)   533           0
+rows left for cells (um2)                   3778          1568
+utilization                                 0.526         0.577
+core, sites x rows                          1098 x 474    1034 x 104
+die (um)                                    60.37 x       56.92 x
+                                            129.06        29.16
+==========================================  ============  ============
+
+The stripe is narrower than the 69 um of the plan, and the front end far
+smaller than 140 x 28 um, because both synthesized to fewer cells than
+their estimates (13,400 against 21,000, and 5,800 against 19,000). The
+front end keeps the 28 um height of the plan's north band.
+
+Conventions
+-----------
+
+A level is a folder ``flow/LEVEL/`` that holds:
+
+* ``config.mk``, with the make variables ``LEVEL_TOP`` (module),
+  ``LEVEL_RTL`` (source files in order), ``LEVEL_MACROS`` (LEF and Liberty
+  names in the platform), and optionally ``LEVEL_BLACKBOXES`` (modules kept
+  as instances) and ``LEVEL_DEPENDS`` (further files whose change reruns
+  the level, such as a partition's abstract);
+* ``settings.tcl``, the level's Tcl settings: outline and core
+  (``die_area``, ``core_area``), ``macro_halo``, routing layers
+  (``route_min_layer``, ``route_max_layer``), grid, placement density and
+  scan chain count, and optionally the settings of the later stages, which
+  otherwise take the values of ``platform.tcl``:
+
+  =========================  =======  ===================================
+  Setting                    Default  Use
+  =========================  =======  ===================================
+  ``clock_max_skew``         30 ps    skew limit of the tree builder
+  ``clock_max_slew``         50 ps    slew aim at register clock pins
+  ``clock_route_min_layer``  M4       lowest layer of clock wires
+  ``hold_margin``            15 ps    hold slack that repair aims for
+  ``route_adjustment``       0.25     capacity taken off each layer in
+                                      global routing
+  =========================  =======  ===================================
+
+* ``macros.tcl`` and ``pins.tcl``, sourced by the floorplan stage, which
+  place the level's macros and pins by query.
+
+The generic stage scripts in ``flow/scripts/`` take everything else from
+the environment that make sets: ``LEVEL``, ``TOP``, ``MACROS``,
+``BUILD_DIR``, ``IN_DB`` (the previous stage's database, or the netlist for
+the floorplan), ``OUT_DB`` and ``THREADS``. Each begins by sourcing
+``platform.tcl``, which reads the technology and cell LEFs, the SS and FF
+Liberty of every threshold voltage and the macros' views, and sources the
+level's ``settings.tcl``. The procedures ``load_netlist``, ``load_stage``,
+``load_constraints`` and ``save_stage`` of ``platform.tcl`` read and write
+the databases. Commands that only the tool in use has are kept in
+``tools/`` as procedures ``hook_NAME``, which the stage scripts call by
+``run_hook NAME`` and which do nothing under another tool.
+
+``scripts/check_floorplan.tcl`` (``make LEVEL-check``) holds the placed
+design and the level's settings to the floorplan and scan plan:
+utilization, keep-outs, macro columns, orientation and pin faces, pin sides
+and layers, the traced scan chains against ``reports/scan_chains.txt``, the
+scan enable, the top routing layer, and the settings against the plan. It
+exits with 1 on any failure. ``CHECK_DB=FILE`` points it at another
+database of the level.
+
+Constraints are ``constraints/LEVEL_MODE.sdc`` for the modes ``func`` and
+``shift``. The flow times the ``func`` file with ``scan_en`` and
+``test_mode`` free, so that shift paths also get hold repair.

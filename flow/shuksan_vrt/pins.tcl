@@ -1,0 +1,15 @@
+# The source streams come down over the front end, with the clock in their
+# midst, where the tree will start. The output leaves east beside the
+# collector, and the read-return bus crosses the stripes from west to east
+# on M6.
+set front_span [format %.3f-%.3f $front_x [expr {$front_x + $front_width}]]
+set band_span [format %.3f-%.3f $band_bottom [lindex $die_area 3]]
+set stripe_span [format %.3f-%.3f $stripe_bottom $stripe_top]
+
+set_io_pin_constraint -pin_names [get_ports {src_* clk}] -region top:$front_span
+set_io_pin_constraint -pin_names [get_ports {rst_n scan_* test_mode}] -region top:*
+set_io_pin_constraint -pin_names [get_ports {out_*}] -region right:$band_span
+set_io_pin_constraint -pin_names [get_ports {rr_out_*}] -region right:$stripe_span
+set_io_pin_constraint -pin_names [get_ports {rr_in_* fab_clk fab_rst_n}] -region left:$stripe_span
+
+place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 1.0

@@ -1,0 +1,1 @@
+# the front end holds no macros
