@@ -71,6 +71,7 @@ module shuksan_vrt
   logic [ROW_W-1:0]              rel_row_min_q;
 
   logic                          collect_valid;
+  logic                          collect_last;
 
   // resets
   vrt_reset_ctrl u_core_reset (
@@ -338,12 +339,13 @@ module shuksan_vrt
     .rd_data   (rd_data),
     .rd_credit (rd_credit),
     .out_valid (collect_valid),
-    .out_last  (out_last),
+    .out_last  (collect_last),
     .out_data  (out_data),
     .out_ready (out_ready)
   );
 
   assign out_valid = collect_valid & core_port_en;
+  assign out_last = collect_last & out_valid;
 
   // read-return pass-through
   vrt_rr_pipe u_rr_pipe (
