@@ -7,9 +7,8 @@ package vrt_model_pkg;
 
   // stream states after a core reset
   typedef enum int {
-    HUNT,
-    WAIT,
     SEEK,
+    WAIT,
     RUN
   } sync_state_e;
 
@@ -213,6 +212,7 @@ package vrt_model_pkg;
 
     sync_state_e state[2];
     int number[2];
+    int seeks[2];
     int start_phase[2];
     int current[2];
     int first_field;
@@ -224,8 +224,9 @@ package vrt_model_pkg;
 
     function void reset();
       for (int stream = 0; stream < 2; stream++) begin
-        state[stream] = HUNT;
+        state[stream] = SEEK;
         number[stream] = 0;
+        seeks[stream] = 0;
         start_phase[stream] = 0;
         current[stream] = -1;
       end
@@ -292,37 +293,36 @@ package vrt_model_pkg;
       open_field(NEXT, start_phase[NEXT]);
     endfunction
 
+    // The stream with the older number seeks again and stops at its next field
+    // start of any number, because its source may already have passed the
+    // other stream's number. At a difference of 8 the previous stream yields.
+    function void compare_numbers();
+      int ahead;
+      ahead = (number[NEXT] - number[PREV]) & 15;
+      if (ahead == 0) begin
+        start_both();
+      end else if (ahead <= 8) begin
+        state[PREV] = SEEK;
+        seeks[PREV]++;
+      end else begin
+        state[NEXT] = SEEK;
+        seeks[NEXT]++;
+      end
+    endfunction
+
     function void take(int stream, bit cfg, logic [63:0] data);
       bit field_start;
-      int other;
-      int ahead;
       vrt_field target;
       field_start = cfg && data[OPCODE_LSB +: 4] == OP_FIELD_START;
-      other = 1 - stream;
       case (state[stream])
-        HUNT: begin
+        SEEK: begin
           if (field_start) begin
             state[stream] = WAIT;
             number[stream] = int'(data[FIELD_NUM_LSB +: FIELD_NUM_W]);
             start_phase[stream] = int'(data[PHASE_LSB +: PHASE_W]);
-            if (state[other] == WAIT) begin
-              ahead = (number[other] - number[stream]) & 15;
-              if (ahead == 0) begin
-                start_both();
-              end else if (ahead <= 7) begin
-                state[stream] = SEEK;
-                number[stream] = number[other];
-              end else begin
-                state[other] = SEEK;
-                number[other] = number[stream];
-              end
+            if (state[1 - stream] == WAIT) begin
+              compare_numbers();
             end
-          end
-        end
-        SEEK: begin
-          if (field_start && int'(data[FIELD_NUM_LSB +: FIELD_NUM_W]) == number[stream]) begin
-            start_phase[stream] = int'(data[PHASE_LSB +: PHASE_W]);
-            start_both();
           end
         end
         RUN: begin

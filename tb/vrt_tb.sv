@@ -161,6 +161,7 @@ module vrt_tb;
   int core_startup = 0;
   int since_release = 0;
   bit first_ready_pending[2] = '{1'b1, 1'b1};
+  bit seek_ready[2] = '{1'b0, 1'b0};
   int first_ready_cycle[2];
   int resets_seen = 0;
   int out_field = 0;
@@ -265,7 +266,7 @@ module vrt_tb;
       else fail("out_valid high while the core logic is in reset");
     end else begin
       since_release++;
-      assert (since_release > 12 || (src_ready[PREV] === 1'b0 && src_ready[NEXT] === 1'b0))
+      assert (since_release > FLAG_CLEAR_CYCLES || (src_ready[PREV] === 1'b0 && src_ready[NEXT] === 1'b0))
       else fail($sformatf("src ready high %0d cycles after the core reset ended, before the band was cleared",
                           since_release));
       assert (!$isunknown({src_ready[PREV], src_ready[NEXT], out_valid}))
@@ -289,6 +290,9 @@ module vrt_tb;
           assert (src_valid[s] === 1'b1)
           else fail($sformatf("bench offered no %s word in the first ready cycle after reset", stream_name(s)));
         end
+        assert (!(model.state[s] == SEEK && src_ready[s] === 1'b1 && seek_ready[s]))
+        else fail($sformatf("%s ready high in two cycles in a row while the stream discards", stream_name(s)));
+        seek_ready[s] = (model.state[s] == SEEK) && (src_ready[s] === 1'b1);
         if (src_valid[s] === 1'b1 && src_ready[s] === 1'b1) begin
           take_word(s);
         end
@@ -302,6 +306,7 @@ module vrt_tb;
       end
       since_release = 0;
       first_ready_pending = '{1'b1, 1'b1};
+      seek_ready = '{1'b0, 1'b0};
       model.reset();
       first_block_cycle.delete();
       out_field = 0;
@@ -586,22 +591,49 @@ module vrt_tb;
     finish_run(2);
   endtask
 
-  // streams restarting with different field numbers after resets
-  task automatic restart_streams(int prev_number, int next_number, int seek_number, bit prev_first);
+  // streams restarting after a core reset, each with its own field starts; every
+  // field but the last is cut short, so a stream that seeks past it meets the next
+  task automatic restart_streams(int prev_numbers[$], int next_numbers[$], bit prev_first);
+    int numbers[$];
     wait_core_reset();
     for (int s = 0; s < 2; s++) begin
       source[s].flush();
       source[s].drop_held = 1'b1;
     end
     source[prev_first ? NEXT : PREV].push_blocks(plan(PAT_RANDOM, 14, 32, prev_first ? NEXT : PREV), 0, 40);
-    source[PREV].push_field(plan(PAT_NATURAL, prev_number, 12, PREV), 200);
-    source[NEXT].push_field(plan(PAT_NATURAL, next_number, 50, NEXT), 200);
     for (int s = 0; s < 2; s++) begin
-      if ((s == PREV ? prev_number : next_number) != seek_number) begin
-        source[s].push_field(plan(PAT_NATURAL, seek_number, 33, s), 12 * FIELD_COLS);
-      end else begin
-        source[s].push_blocks(plan(PAT_NATURAL, seek_number, s == PREV ? 12 : 50, s), 200, 12 * FIELD_COLS - 1);
+      numbers = (s == PREV) ? prev_numbers : next_numbers;
+      foreach (numbers[i]) begin
+        source[s].push_field(plan(PAT_NATURAL, numbers[i], (9 * numbers[i] + 38 * s + 12) % 64, s),
+                             (i == numbers.size() - 1) ? 12 * FIELD_COLS : 200);
       end
+    end
+  endtask
+
+  function automatic string number_list(int numbers[$]);
+    string text;
+    text = "";
+    foreach (numbers[i]) text = {text, (i == 0) ? "" : " ", $sformatf("%0d", numbers[i])};
+    return text;
+  endfunction
+
+  // one core reset, then both streams run with the field that the rule picks
+  task automatic resync_episode(string name, int prev_numbers[$], int next_numbers[$], bit prev_first,
+                                int prev_seeks, int next_seeks);
+    int number;
+    number = prev_numbers[prev_numbers.size() - 1];
+    fork
+      core_reset_pulse(3 + script_random.below(4));
+      restart_streams(prev_numbers, next_numbers, prev_first);
+    join
+    while (out_beat < 4 * BEATS_PER_ROW) @(negedge clk);
+    $display("resync %s: prev starts %s, next starts %s; running field %0d after %0d and %0d seeks", name,
+             number_list(prev_numbers), number_list(next_numbers), model.number[PREV], model.seeks[PREV],
+             model.seeks[NEXT]);
+    if (!model.running() || model.number[PREV] != number || model.number[NEXT] != number ||
+        model.seeks[PREV] != prev_seeks || model.seeks[NEXT] != next_seeks) begin
+      fail($sformatf("resync %s did not run field %0d after %0d and %0d seeks", name, number, prev_seeks,
+                     next_seeks));
     end
   endtask
 
@@ -611,21 +643,18 @@ module vrt_tb;
     release_resets();
     wait_blocks(PREV, 0, 12 * FIELD_COLS);
 
-    // previous stream newer
-    fork
-      core_reset_pulse(3 + script_random.below(4));
-      restart_streams(6, 5, 6, 1'b0);
-    join
-    while (out_beat < 4 * BEATS_PER_ROW) @(negedge clk);
+    resync_episode("prev newer", '{6}, '{5, 6}, 1'b0, 0, 1);
+    resync_episode("next newer across the wrap", '{15, 1}, '{1}, 1'b1, 1, 0);
 
-    // next stream newer, across the wrap of the field number
-    fork
-      core_reset_pulse(3 + script_random.below(4));
-      restart_streams(15, 1, 1, 1'b1);
-    join
-    while (out_beat < 4 * BEATS_PER_ROW) @(negedge clk);
+    // next is older and overshoots to 6, so prev becomes the older one
+    resync_episode("overshoot", '{5, 6}, '{3, 6}, 1'b1, 1, 1);
 
-    // equal numbers, then a short field closed by the next field start
+    // at a difference of 8 prev yields, whichever stream starts first
+    resync_episode("8 apart, prev last", '{2, 10}, '{10}, 1'b0, 1, 0);
+    resync_episode("8 apart, prev first", '{12, 4}, '{4}, 1'b1, 1, 0);
+
+    // Equal numbers, then a field closed after three rows. The next field's rows
+    // are 140 ahead of the band's reset value and must wait until it is read out.
     fork
       core_reset_pulse(3 + script_random.below(4));
       begin
@@ -636,14 +665,15 @@ module vrt_tb;
         end
         source[NEXT].push_blocks(plan(PAT_RANDOM, 13, 32, NEXT), 0, 99);
         for (int s = 0; s < 2; s++) begin
-          source[s].push_field(plan(PAT_NATURAL, 9, 40, s), 30 * FIELD_COLS);
-          source[s].push_start(plan(PAT_NATURAL, 10, 40, s));
+          source[s].push_field(plan(PAT_NATURAL, 9, 40, s), 3 * FIELD_COLS);
+          source[s].push_field(plan(PAT_NATURAL, 10, 24, s), 20 * FIELD_COLS);
+          source[s].push_start(plan(PAT_NATURAL, 11, 40, s));
         end
       end
     join
     episode_fields = fields_total;
     $display("resync: first ready %0d and %0d cycles after release", first_ready_cycle[PREV], first_ready_cycle[NEXT]);
-    finish_run(episode_fields + 1);
+    finish_run(episode_fields + 2);
   endtask
 
   // fabric resets alone in mid-traffic while the core goes on
