@@ -164,6 +164,17 @@ other block is filled:
 * a block with no valid neighbour gets a zero vector with the same depth,
   confidence and ``src``.
 
+Throughput
+----------
+
+At two lanes each stream takes one word a cycle while its lane is free. A
+lane spends one cycle on each marker, and a stream of a whole field sends 131
+of them (130 row markers, for the rows whose end raises ``F``, and one at the
+field's end). With both streams and the output never stalling, a field
+therefore takes exactly 32,532 cycles in steady state: its field-start word,
+32,400 blocks and 131 marker cycles. At one lane the two streams share the
+lane and a field takes about twice as long.
+
 Read return
 -----------
 
@@ -291,10 +302,11 @@ all four stripes, behind every request of that stream. A stripe lane records
 ahead of a marker has been written by then.
 
 A stripe reads out row ``a`` once ``F`` of both sources at both of its lanes
-is at least ``a + 1``, or at least ``a`` if ``a`` is the last row of its field. Differences that involve ``F`` are taken
-modulo 256 in the range -2 to 253, because ``F`` is never more than two rows
-behind a row that the readout waits for, and an early field end can put it up
-to 135 rows ahead.
+is at least ``a + 1``, or at least ``a`` if ``a`` is the last row of its field. In this comparison the difference
+between ``F`` and the row is taken modulo 256 in the range -2 to 253, because
+``F`` is never more than two rows behind a row that the readout waits for,
+and an early field end can put it up to 135 rows ahead. The front end's
+larger of ``F`` and ``s - 4`` is an ordinary signed comparison modulo 256.
 Before it sends row ``a`` it sends its own columns 0 and 59 of rows ``a - 1``,
 ``a`` and ``a + 1`` to the west and east neighbours, three transfers to each
 side in that order, and it does so only once the collector has freed the
@@ -305,7 +317,11 @@ field, and columns outside the field, count as having no hit flag. When row
 
 A stream starts source row ``s`` only if ``s + 4 - rel_row``, taken modulo
 256 as an unsigned number, is at most 15, with ``rel_row`` the minimum over
-the four stripes. The difference is never negative, because no stripe
+the four stripes. A field-start word closes the open field at once, but the
+new field opens, and the stream takes its next word, only once the new
+field's first row passes the same test. Without that, a field with no blocks
+would raise ``F`` by a further 135 rows before the readout had passed the
+rows of the field before it. The difference is never negative, because no stripe
 releases a row that a stream can still target, and it can reach 140 when a
 field starts early while the band still holds rows of the closed field.
 

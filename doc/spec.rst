@@ -25,7 +25,7 @@ Level                  Instances                       Cells (est)  Macros
                                                                     2 ``fakeregfile_64x64``
 =====================  ==============================  ===========  ==============================
 
-The estimates are the plan's. Measured counts, and the planned sizes
+The estimates are the first plan's. Measured counts, and the planned sizes
 corrected from them, are under Sizes. The stripe is instantiated four times
 with no parameter override; what differs between the copies (a neighbour on
 the west or east side) arrives on the static inputs ``has_west`` and
@@ -143,9 +143,9 @@ not stall the input in steady state.
 Throughput
 ----------
 
-At two lanes each stream delivers one block a cycle, so a field takes 32,400
-cycles plus one marker cycle a source row, 32,535 in all, against the
-specification's bound of 34,000 cycles scaled to two lanes. Each stripe lane
+At two lanes each stream delivers one word a cycle, so a field takes its
+field-start word, 32,400 blocks and 131 marker cycles, 32,532 in all, against
+the specification's bound of 34,000 cycles scaled to two lanes. Each stripe lane
 receives 0.5 requests a cycle on average. A request costs one read and at
 most one write of its bank, so each bank carries about 0.5 accesses a cycle
 from requests and 0.19 from the readout, which reads each word three times
@@ -235,3 +235,29 @@ sources. The static drop limit of 3% per rail is shared as 2% for the top and
 Macro power is 4 mW for each ``fakeram_256x64`` and 1.5 mW for each
 ``fakeregfile_64x64``, 19 mW a stripe and 76 mW in all. The logic is
 expected to add 70 to 110 mW at the typical corner.
+
+Sizes
+-----
+
+The first synthesis of every level came out well below the first plan's
+estimates. ``PROJ_LANES`` moves the front end most, and its largest useful
+setting, 2, is also the one nearest to the estimate, so it stays at 2 and the
+planned sizes are corrected instead. No function was added or removed to
+reach a size.
+
+=============  =====================  ==================  ==================
+Level          Synthesized cells      Placed and routed   Planned size
+=============  =====================  ==================  ==================
+front end      5,778 (2 lanes),       6,967               6,000
+               4,329 (1 lane)
+stripe         13,385 and 6 macros    15,722              13,500 each
+top (own)      11,781                 22,458 (placed)     12,000
+=============  =====================  ==================  ==================
+
+Placed and routed counts include the scan swap, the clock trees and the
+timing and hold repair, but not taps and fillers. In all, about 92,000 cells
+and 24 macros are placed, against the first plan's 115,000; 30,900 of them
+are unique at synthesis, against 52,000. The counts come from the flow's
+reports of the runs recorded under Runs.
+
+The floorplan, with the outline that these sizes give, is in Floorplan.

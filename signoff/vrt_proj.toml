@@ -46,6 +46,12 @@ modes = ["func"]
 input_ns = [0.0, 0.663]
 
 [[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.663]
+output_ns = [0.0, 0.663]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
@@ -61,3 +67,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["src_prev_data[31]", "src_next_data[31]"]
+reason = "the src bit of a source record is ignored on input (Interface, Record and block formats)"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the front end has no reset synchronizer of its own; test mode acts in the top's reset controls"

@@ -52,6 +52,12 @@ modes = ["func"]
 input_ns = [0.0, 0.663]
 
 [[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.663]
+output_ns = [0.0, 0.663]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
@@ -67,3 +73,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
+
+# the neighbour ties are constants of each instance
+[[crossing]]
+scheme = "static"
+from = ["has_west", "has_east"]
+reason = "tied to a constant by the top for each stripe copy"
