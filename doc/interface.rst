@@ -21,16 +21,16 @@ Record and block formats
 A layer record is 32 bits. The same record is used on input, in the band
 memory and on the output.
 
-======  ========  ==========================================================
-Bits    Field     Meaning
-======  ========  ==========================================================
-9:0     ``vx``    horizontal vector, two's complement, quarter pixels
-18:10   ``vy``    vertical vector, two's complement, quarter pixels
-22:19   ``depth`` depth rank, 0 is nearest
-30:23   ``conf``  confidence, 255 is highest
-31      ``src``   ignored on input; stored and output as 0 for a vector from
-                  the previous field and 1 for one from the next field
-======  ========  ==========================================================
+======  =========  ==========================================================
+Bits    Field      Meaning
+======  =========  ==========================================================
+9:0     ``vx``     horizontal vector, two's complement, quarter pixels
+18:10   ``vy``     vertical vector, two's complement, quarter pixels
+22:19   ``depth``  depth rank, 0 is nearest
+30:23   ``conf``   confidence, 255 is highest
+31      ``src``    ignored on input; stored and output as 0 for a vector from
+                   the previous field and 1 for one from the next field
+======  =========  ==========================================================
 
 A source block is 64 bits, the foreground record in bits 31:0 and the
 background record in bits 63:32. An output block has the same layout. An
@@ -65,7 +65,7 @@ Port                          Dir    Clock     Description
 ``src_prev_cfg``              in     clk       word is a configuration word
 ``src_prev_data[63:0]``       in     clk       source block or configuration
 ``src_prev_ready``            out    clk       stream handshake
-``src_next_*``                               next field stream, as above
+``src_next_*``                both   clk       next field stream, as above
 ``out_valid``                 out    clk       output stream
 ``out_last``                  out    clk       last beat of a field
 ``out_data[127:0]``           out    clk       two blocks of one stripe
@@ -195,23 +195,23 @@ flop to match). Release takes the same path, so every flop of a domain leaves
 reset at the same edge. A pulse on a reset pin must last at
 least 3 cycles of its clock.
 
-=====================  ======================================================
-Reset                  What it does
-=====================  ======================================================
-core (``rst_n``)       ``src_prev_ready``, ``src_next_ready`` and
-                       ``out_valid`` fall at the third ``clk`` edge after
-                       the pin falls, before the logic resets. Every queue
-                       empties, the band's hit flags are cleared in 16
-                       cycles after release, and both ready outputs stay low
-                       until that is done. The streams then resynchronize as
-                       described under Source streams. The read-return
-                       pipeline is not disturbed.
-fabric (``fab_rst_n``) ``rr_out_valid`` falls at the third ``fab_clk`` edge
-                       after the pin falls. ``rr_in_*`` is ignored until
-                       the synchronized release reaches the pipeline, and
-                       words taken after that appear on ``rr_out_*`` two
-                       edges later. The core is not disturbed.
-=====================  ======================================================
+========================  ======================================================
+Reset                     What it does
+========================  ======================================================
+core (``rst_n``)          ``src_prev_ready``, ``src_next_ready`` and
+                          ``out_valid`` fall at the third ``clk`` edge after
+                          the pin falls, before the logic resets. Every queue
+                          empties, the band's hit flags are cleared in 16
+                          cycles after release, and both ready outputs stay low
+                          until that is done. The streams then resynchronize as
+                          described under Source streams. The read-return
+                          pipeline is not disturbed.
+fabric (``fab_rst_n``)    ``rr_out_valid`` falls at the third ``fab_clk`` edge
+                          after the pin falls. ``rr_in_*`` is ignored until
+                          the synchronized release reaches the pipeline, and
+                          words taken after that appear on ``rr_out_*`` two
+                          edges later. The core is not disturbed.
+========================  ======================================================
 
 With ``test_mode`` at 1 each reset bypasses its synchronizer, so that scan
 capture controls it. ``scan_en`` at 1 shifts every chain and opens every
@@ -267,18 +267,22 @@ Port                       Dir    Description
 ``rd_data[127:0]``         out    two blocks, the even column in 63:0
 ``rd_credit``              in     one entry of the collector's buffer freed
 ``edge_w_out_valid``       out    edge transfer to the west neighbour
-``edge_w_out_data[65:0]``  out    column 0 entry of both layers
+``edge_w_out_data[39:0]``  out    column 0 vectors and hit flags
 ``edge_w_in_valid``        in     edge transfer from the west neighbour
-``edge_w_in_data[65:0]``   in     its column 59 entry of both layers
-``has_west``, ``has_east`` in     static: a neighbour exists on that side
+``edge_w_in_data[39:0]``   in     its column 59 vectors and hit flags
+``has_west``               in     static: a neighbour exists on the west
+``has_east``               in     static: a neighbour exists on the east
 ``rel_row[7:0]``           out    oldest absolute row that the stripe holds
-``scan_en``, ``test_mode`` in     test controls
+``scan_en``                in     scan shift enable
+``test_mode``              in     test mode
 ``scan_in[3:0]``,          both   four chains
 ``scan_out[3:0]``
 =========================  =====  =============================================
 
-An edge transfer holds the foreground record in bits 31:0, its hit flag in
-bit 32, the background record in bits 64:33 and its hit flag in bit 65.
+An edge transfer carries, for each layer, the ``vx`` and ``vy`` of one entry
+and its hit flag. The foreground ``vx``, ``vy`` and hit flag are in bits 9:0,
+18:10 and 19, and the background ones in bits 29:20, 38:30 and 39. Both
+vectors of a layer are sent as 0 when its hit flag is clear.
 
 Buffer depths: 4 entries for each request port and stripe in the crossbar,
 4 for each stripe lane's input, and 4 for each stripe in the collector.
@@ -290,7 +294,8 @@ Rows are numbered continuously across fields, modulo 256, starting at 0
 after a core reset. Each field takes 135 numbers, so a field whose first row
 is ``B`` has its last at ``B + 134`` and the next field starts at ``B +
 135``, whether or not a field ended early. Row ``a`` lies in band row ``a mod
-16``. Comparisons of row numbers are taken modulo 256 as signed differences.
+16``. Row numbers are compared modulo 256, as signed differences unless a
+rule below says otherwise.
 
 Each stream keeps a final row ``F``, -1 after reset. When a stream ends
 source row ``s`` of a field that goes on, it sets ``F`` to the larger of

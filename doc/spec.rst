@@ -82,17 +82,17 @@ macro (word ``row mod 16``, bit ``col``), written with their bit mask. Words
 Update lane
 -----------
 
-====  ================================  =========================================
-Cycle Place                             Action
-====  ================================  =========================================
-0     front end output register         request leaves the front end
-1     crossbar queue                    stored; arbitrated for its destination
-2     stripe lane input buffer          received
-3     lane stage I                      bank and flag word read
-4     lane stage R                      forward, compare, merge
-5     lane stage W                      word and flag bit written at the edge
-                                        that ends the cycle
-====  ================================  =========================================
+=====  ================================  =========================================
+Cycle  Place                             Action
+=====  ================================  =========================================
+0      front end output register         request leaves the front end
+1      crossbar queue                    stored; arbitrated for its destination
+2      stripe lane input buffer          received
+3      lane stage I                      bank and flag word read
+4      lane stage R                      forward, compare, merge
+5      lane stage W                      word and flag bit written at the edge
+                                         that ends the cycle
+=====  ================================  =========================================
 
 Request to written entry is six cycles without contention. From stage I to
 stage W the latency is fixed and the lane never stalls. A bank cannot read
@@ -156,12 +156,12 @@ the rotation allows.
 Clocks
 ------
 
-==========  ==========  ========  ==========================================
-Clock       Port        Period    Reaches
-==========  ==========  ========  ==========================================
-``clk``     ``clk``     943 ps    all logic but the read-return pipeline
-``fab_clk`` ``fab_clk`` 1250 ps   the read-return pipeline only
-==========  ==========  ========  ==========================================
+===========  ===========  ========  ==========================================
+Clock        Port         Period    Reaches
+===========  ===========  ========  ==========================================
+``clk``      ``clk``      943 ps    all logic but the read-return pipeline
+``fab_clk``  ``fab_clk``  1250 ps   the read-return pipeline only
+===========  ===========  ========  ==========================================
 
 ``clk`` and ``fab_clk`` are asynchronous, and no signal crosses between them.
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper
@@ -196,8 +196,8 @@ Level      Chains  Ports
 stripe     4       ``scan_in[3:0]``, ``scan_out[3:0]``
 front end  4       ``scan_in[3:0]``, ``scan_out[3:0]``
 top        24      ``scan_in[15:0]`` to the stripes (4 each), ``[19:16]`` to the
-                   front end, ``[22:20]`` the top's ``clk`` chains, ``[23]`` the
-                   ``fab_clk`` chain
+                    front end, ``[22:20]`` the top's ``clk`` chains, ``[23]`` the
+                    ``fab_clk`` chain
 =========  ======  ==============================================================
 
 Timing budgets
@@ -249,7 +249,7 @@ reach a size.
 Level          Synthesized cells      Placed and routed   Planned size
 =============  =====================  ==================  ==================
 front end      5,778 (2 lanes),       6,967               6,000
-               4,329 (1 lane)
+                4,329 (1 lane)
 stripe         13,385 and 6 macros    15,722              13,500 each
 top (own)      11,781                 22,458 (placed)     12,000
 =============  =====================  ==================  ==================

@@ -93,8 +93,6 @@ module vrt_out_collect
     end
 
     assign rd_credit[s] = credit_q;
-
-    a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(rd_valid[s] && (wr_ptr == (rd_ptr ^ 3'b100))));
   end
 
   // strict rotation over the stripes

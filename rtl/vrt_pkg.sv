@@ -19,7 +19,7 @@ package vrt_pkg;
   parameter int COL_W = 6;
   parameter int ROW_W = 8;
   parameter int STRIPE_W = 2;
-  parameter int EDGE_W = 66;
+  parameter int EDGE_W = 40;
   parameter int RR_W = 320;
 
   // record fields

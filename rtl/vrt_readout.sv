@@ -132,8 +132,8 @@ module vrt_readout
   logic [1:0]                  item;
 
   // received edge entries: {bg flag, bg vector, fg flag, fg vector}
-  logic [2:0][2*VEC_W+1:0]     west_slot;
-  logic [2:0][2*VEC_W+1:0]     east_slot;
+  logic [2:0][EDGE_W-1:0]      west_slot;
+  logic [2:0][EDGE_W-1:0]      east_slot;
   logic [1:0]                  west_count;
   logic [1:0]                  east_count;
   logic                        west_ready;
@@ -281,7 +281,7 @@ module vrt_readout
   assign edges_done = (edge_k[0] == 2'd3) & (edge_k[1] == 2'd3) & ~|edge_pend;
 
   always_comb begin
-    logic [REC_W-1:0]       rec;
+    logic [VEC_W-1:0]       vec;
     logic [STRIPE_COLS-1:0] row_flags;
     logic                   flag;
     for (int s = 0; s < 2; s++) begin
@@ -291,9 +291,9 @@ module vrt_readout
           2'd1: row_flags = flags[l][1];
           default: row_flags = flags[l][2];
         endcase
-        rec = s[0] ? bank_rdata[l][s][63:32] : bank_rdata[l][s][31:0];
+        vec = s[0] ? bank_rdata[l][s][32 +: VEC_W] : bank_rdata[l][s][0 +: VEC_W];
         flag = s[0] ? row_flags[STRIPE_COLS-1] : row_flags[0];
-        edge_send[s][l*(REC_W+1) +: REC_W+1] = {flag, rec & {REC_W{flag}}};
+        edge_send[s][l*(VEC_W+1) +: VEC_W+1] = {flag, vec & {VEC_W{flag}}};
       end
     end
   end
@@ -496,10 +496,10 @@ module vrt_readout
   always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
       if (west_count == 2'(k)) begin
-        west_slot[k] <= {edge_w_in_data[65], edge_w_in_data[33 +: VEC_W], edge_w_in_data[32], edge_w_in_data[0 +: VEC_W]};
+        west_slot[k] <= edge_w_in_data;
       end
       if (east_count == 2'(k)) begin
-        east_slot[k] <= {edge_e_in_data[65], edge_e_in_data[33 +: VEC_W], edge_e_in_data[32], edge_e_in_data[0 +: VEC_W]};
+        east_slot[k] <= edge_e_in_data;
       end
     end
   end
@@ -702,15 +702,5 @@ module vrt_readout
       endcase
     end
   end
-
-  // edge rows are never overwritten before use
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    edge_w_in_valid |-> (west_count != 2'd3) && !consume_west);
-
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    edge_e_in_valid |-> (east_count != 2'd3) && !consume_east);
-
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    credits <= 3'(COLLECT_FIFO_DEPTH));
 
 endmodule

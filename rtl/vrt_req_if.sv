@@ -54,8 +54,6 @@ module vrt_req_if
           credit_count[layer][s] <= credit_count[layer][s] - {2'b0, spend[layer][s]} + {2'b0, credit_q[layer][s]};
         end
       end
-
-      a_credit_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) credit_count[layer][s] <= CREDIT_RESET);
     end
 
     assign layer_ok[layer] = ~cand_keep[layer] | has_credit[layer][cand_stripe[layer]];

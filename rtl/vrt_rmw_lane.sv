@@ -20,7 +20,6 @@ module vrt_rmw_lane
   input  logic                  ro_clear_req,
   input  logic [3:0]            ro_clear_row,
   output logic                  ro_clear_gnt,
-  input  logic [ROW_W-1:0]      rel_row,
   output logic [ROW_W-1:0]      final_prev,
   output logic [ROW_W-1:0]      final_next,
 
@@ -254,21 +253,5 @@ module vrt_rmw_lane
   assign flag_waddr = w_write ? {2'b00, w_row[3:0]} : {2'b00, ro_clear_row};
   assign flag_wdata = w_write ? w_bit : '0;
   assign flag_wmask = w_write ? w_bit : '1;
-
-  // the entry in W must count as flagged in R
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    (r_valid && !r_mark && w_write && r_row[3:0] == w_row[3:0] && r_col == w_col) |-> old_flag);
-
-  // the word in W is forwarded whenever R addresses it
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    (r_valid && !r_mark && w_write && w_write_bank[r_bank] && r_word == w_word) |-> r_word_sel[2]);
-
-  // requests stay inside the held band
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    (head_valid && !head_mark) |-> (8'(head_row - rel_row) < 8'd16));
-
-  // the sender keeps to its credits
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    upd_valid |-> (fill < FILL_W'(LANE_FIFO_DEPTH)));
 
 endmodule

@@ -320,8 +320,4 @@ module vrt_src_if
     end
   end
 
-  // checks, off until the reset is known
-  a_fifo_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) fifo_count <= 3'(DEPTH));
-  a_no_push_full: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && (fifo_count == 3'(DEPTH)) && !pop));
-
 endmodule

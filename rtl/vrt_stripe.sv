@@ -113,7 +113,6 @@ module vrt_stripe
       .ro_clear_req (ro_clear_req[l]),
       .ro_clear_row (ro_clear_row),
       .ro_clear_gnt (ro_clear_gnt[l]),
-      .rel_row      (rel_row),
       .final_prev   (final_prev[l]),
       .final_next   (final_next[l]),
       .bank_ce      (bank_ce[l]),

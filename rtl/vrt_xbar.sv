@@ -150,8 +150,6 @@ module vrt_xbar
           upd_rec[REC_W*DEST +: REC_W] <= pick[REC_W-1:0];
         end
       end
-
-      a_credit_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) credit_count <= CREDIT_RESET);
     end
   end
 

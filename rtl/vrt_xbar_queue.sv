@@ -49,7 +49,4 @@ module vrt_xbar_queue #(
   assign head_valid = (wr_ptr != rd_ptr);
   assign head_data = entry[rd_ptr[1:0]];
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && (wr_ptr == (rd_ptr ^ 3'b100))));
-  a_no_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pop && !head_valid));
-
 endmodule

@@ -79,3 +79,8 @@ reason = "scan flops are swapped in and stitched after placement"
 scheme = "static"
 from = ["has_west", "has_east"]
 reason = "tied to a constant by the top for each stripe copy"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the stripe has no reset synchronizer of its own; test mode acts in the top's reset controls"

@@ -7,4 +7,7 @@
 ../../rtl/vrt_stripe.sv
 ../../sim/fakeram_256x64.sv
 ../../sim/fakeregfile_64x64.sv
+../checks/vrt_rmw_lane_checks.sv
+../checks/vrt_readout_checks.sv
+../checks/vrt_stripe_checks.sv
 tb_stripe.sv

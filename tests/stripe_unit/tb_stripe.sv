@@ -31,9 +31,9 @@ module tb_stripe;
   logic [DUTS-1:0]              rd_credit;
   logic [DUTS-1:0][7:0]         rel_row;
   logic [DUTS-1:0]              edge_w_out_valid;
-  logic [DUTS-1:0][65:0]        edge_w_out_data;
+  logic [DUTS-1:0][EDGE_W-1:0]  edge_w_out_data;
   logic [DUTS-1:0]              edge_e_out_valid;
-  logic [DUTS-1:0][65:0]        edge_e_out_data;
+  logic [DUTS-1:0][EDGE_W-1:0]  edge_e_out_data;
   logic [DUTS-1:0][3:0]         scan_out;
 
   always #1 clk = ~clk;
@@ -62,11 +62,11 @@ module tb_stripe;
       .edge_w_out_valid (edge_w_out_valid[d]),
       .edge_w_out_data  (edge_w_out_data[d]),
       .edge_w_in_valid  (d == 0 ? 1'b0 : edge_e_out_valid[(d + DUTS - 1) % DUTS]),
-      .edge_w_in_data   (d == 0 ? 66'd0 : edge_e_out_data[(d + DUTS - 1) % DUTS]),
+      .edge_w_in_data   (d == 0 ? '0 : edge_e_out_data[(d + DUTS - 1) % DUTS]),
       .edge_e_out_valid (edge_e_out_valid[d]),
       .edge_e_out_data  (edge_e_out_data[d]),
       .edge_e_in_valid  (d == DUTS - 1 ? 1'b0 : edge_w_out_valid[(d + 1) % DUTS]),
-      .edge_e_in_data   (d == DUTS - 1 ? 66'd0 : edge_w_out_data[(d + 1) % DUTS]),
+      .edge_e_in_data   (d == DUTS - 1 ? '0 : edge_w_out_data[(d + 1) % DUTS]),
       .has_west         (d != 0),
       .has_east         (d != DUTS - 1),
       .rel_row          (rel_row[d]),
