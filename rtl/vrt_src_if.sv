@@ -97,6 +97,8 @@ module vrt_src_if
   logic                   final_up;
   logic [ROW_W-1:0]       field_last;
   logic [ROW_W-1:0]       next_base;
+  logic [ROW_W-1:0]       open_gap;
+  logic                   open_ok;
 
   logic                   emit_mark;
   logic                   close_field;
@@ -225,8 +227,9 @@ module vrt_src_if
   // row and band checks
   assign item_free = ~item_valid | item_ready;
   assign row_start = (col == '0) & (stripe == '0);
-  // The band gap is unsigned. It is never negative, and after an early field
-  // start it reaches 140 (row 135 against 255), which a signed compare passes.
+  // The band gaps are unsigned. They are never negative, and after an early
+  // field start the open gap reaches 140 (row 135 against 255), which a signed
+  // compare passes.
   assign band_gap = abs_row + 8'd4 - rel_row;
   assign band_ok = (band_gap[ROW_W-1:4] == '0);
   assign row_end = (stripe == STRIPE_W'(STRIPES - 1)) & (col == COL_W'(STRIPE_COLS - 1));
@@ -237,10 +240,16 @@ module vrt_src_if
   assign field_last = base + LAST_ROW_OFFSET;
   assign next_base = base + FIELD_STEP;
 
+  // A field start waits, as a row start does, until the new field's first row
+  // fits the band. Otherwise an empty field behind an early close would raise
+  // F by another 135 rows while the readout is still in the closed field.
+  assign open_gap = next_base + 8'd4 - rel_row;
+  assign open_ok = (open_gap[ROW_W-1:4] == '0);
+
   // word handling
   assign emit_mark = item_free & mark_pend;
   assign close_field = item_free & head_live & head_start & field_open;
-  assign open_field = head_live & head_start & ~field_open;
+  assign open_field = head_live & head_start & ~field_open & open_ok;
   assign emit_block = item_free & head_live & ~head_cfg & field_open & (band_ok | ~row_start);
   assign drop_word = head_live & ((~head_cfg & ~field_open) | (head_cfg & ~head_start));
   assign pop = open_field | emit_block | drop_word;

@@ -141,7 +141,7 @@ module tb_proj_unit;
         log_q.push_back(r);
         c.due = cycle + longint'(credit_delay);
         c.port = p;
-        c.stripe_mask = r.mark ? 4'hf : (1 << r.stripe);
+        c.stripe_mask = r.mark ? 15 : (1 << r.stripe);
         credit_q.push_back(c);
         for (int s = 0; s < STRIPES; s++) begin
           if (c.stripe_mask[s]) begin
@@ -516,6 +516,104 @@ module tb_proj_unit;
     end
   endtask
 
+  // final rows of one stream as sent, unwrapped from -1 after reset
+  function automatic void unwrap_finals(int src, ref longint finals [$]);
+    longint last;
+    int step;
+    finals.delete();
+    last = -1;
+    foreach (log_q[i]) begin
+      if (log_q[i].mark && log_q[i].rec[31] == src[0] && (log_q[i].port % 2) == 0) begin
+        step = (log_q[i].row - int'(last)) & 255;
+        last += longint'(step);
+        finals.push_back(last);
+      end
+    end
+  endfunction
+
+  // no word is taken for a while, and ready stays low throughout
+  task automatic expect_blocked(int cycles, string what);
+    int taken_before [2];
+    bit ready_seen [2];
+    taken_before[0] = take_cycle_prev.size();
+    taken_before[1] = take_cycle_next.size();
+    ready_seen[0] = 1'b0;
+    ready_seen[1] = 1'b0;
+    repeat (cycles) begin
+      @(posedge clk);
+      ready_seen[0] |= src_ready[0];
+      ready_seen[1] |= src_ready[1];
+    end
+    for (int s = 0; s < 2; s++) begin
+      check(!ready_seen[s], $sformatf("src %0d: ready rose %s", s, what));
+    end
+    check(take_cycle_prev.size() == taken_before[0] && take_cycle_next.size() == taken_before[1], $sformatf("a word was taken %s", what));
+  endtask
+
+  // An early close followed at once by an empty field. The empty field may
+  // open only once row 135 fits the band, and the field after it only once
+  // row 270 (14) does, so F stays within reach of the readout.
+  localparam int FIELD_ONE_START = 301;
+
+  task automatic test_empty_field();
+    longint finals [$];
+    req_t r;
+
+    do_reset();
+    rel_fixed = 8'hff;
+    for (int s = 0; s < 2; s++) begin
+      push_word(s, start_word(0, 32));
+      push_fillers(s, 300);
+      push_word(s, start_word(1, 16));
+      push_word(s, start_word(2, 24));
+      push_word(s, block_word(record(0, 0, 0, 78), record(0, 0, 0, 78)));
+      push_fillers(s, 10);
+    end
+
+    // band at row 255: field 0 closes, field 1 stays shut
+    drain();
+    expect_blocked(200, "while row 135 is 140 rows ahead of the band");
+    for (int s = 0; s < 2; s++) begin
+      unwrap_finals(s, finals);
+      check(finals.size() == 1 && finals[0] == 134, $sformatf("src %0d: %0d markers with the band at row 255, expected F = 134 alone", s, finals.size()));
+      foreach (finals[i]) begin
+        check(finals[i] - (-1) <= 135, $sformatf("src %0d: F ran %0d rows past the band at row 255", s, finals[i] + 1));
+      end
+    end
+    check(take_cycle_prev.size() <= FIELD_ONE_START + 4 && take_cycle_next.size() <= FIELD_ONE_START + 4,
+          $sformatf("%0d and %0d words taken from the field start on, expected at most four",
+                    take_cycle_prev.size() - FIELD_ONE_START, take_cycle_next.size() - FIELD_ONE_START));
+
+    // one row short of the band
+    rel_fixed = 8'd123;
+    expect_blocked(100, "with row 135 sixteen rows ahead of the band");
+    for (int s = 0; s < 2; s++) begin
+      unwrap_finals(s, finals);
+      check(finals.size() == 1, $sformatf("src %0d: field 1 opened with row 135 sixteen rows ahead of the band", s));
+    end
+
+    // row 135 fits: field 1 opens and closes empty, field 2 waits for row 270
+    rel_fixed = 8'd124;
+    drain();
+    expect_blocked(100, "while row 270 is 150 rows ahead of the band");
+    for (int s = 0; s < 2; s++) begin
+      unwrap_finals(s, finals);
+      check(finals.size() == 2 && finals[$] == 269, $sformatf("src %0d: %0d markers once row 135 fits, expected F = 134 then 269", s, finals.size()));
+      check(find_tag(s, 0, 78, r) == 0, $sformatf("src %0d: field 2 opened before row 270 fits the band", s));
+    end
+
+    rel_fixed = 8'd2;
+    expect_blocked(100, "with row 270 sixteen rows ahead of the band");
+    rel_fixed = 8'd3;
+    drain();
+    for (int s = 0; s < 2; s++) begin
+      check(find_tag(s, 0, 78, r) == 1 && r.row == 14 && r.stripe == 0 && r.col == 0, $sformatf("src %0d: first block of field 2 not at row 14", s));
+      check(count_requests(s) == 2 * 311, $sformatf("src %0d: %0d requests, expected %0d", s, count_requests(s), 2 * 311));
+    end
+    check(take_cycle_prev.size() == word_count(0) && take_cycle_next.size() == word_count(1), "every word taken after the band moved on");
+    rel_fixed = 8'hff;
+  endtask
+
   // a whole field, blocks past the end, and the final row markers
   task automatic test_full_field();
     int finals [2][$];
@@ -601,6 +699,7 @@ module tb_proj_unit;
     test_resync_overshoot();
     test_resync_half_range();
     test_early_start();
+    test_empty_field();
     test_rel_row_stall();
     test_full_field();
 

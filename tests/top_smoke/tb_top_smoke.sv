@@ -7,8 +7,8 @@ module tb_top_smoke;
   localparam int BEATS = FIELD_BLOCKS / 2;
   localparam int BEATS_PER_ROW = FIELD_COLS / 2;
   localparam logic [31:0] FILL = 32'h0078_0000;
-  localparam int CORE_RESET_EDGES = 10;
-  localparam int FAB_RESET_EDGES = 14;
+  localparam longint CORE_RESET_EDGES = 10;
+  localparam longint FAB_RESET_EDGES = 14;
   localparam longint WATCHDOG = 200000;
 
   typedef struct {
@@ -240,7 +240,7 @@ module tb_top_smoke;
 
   function automatic bit core_closed(longint n);
     foreach (core_windows[i]) begin
-      if (n >= core_windows[i].fall + 3 && (core_windows[i].rise < 0 || n <= core_windows[i].rise + 4 + FLAG_CLEAR_CYCLES)) begin
+      if (n >= core_windows[i].fall + 3 && (core_windows[i].rise < 0 || n <= core_windows[i].rise + 4 + longint'(FLAG_CLEAR_CYCLES))) begin
         return 1'b1;
       end
     end
@@ -480,7 +480,7 @@ module tb_top_smoke;
     check(known_hits == 2 * KNOWN, "not every worked beat was seen");
     check(pending_at_close, "no beat waiting at the output when the core ports closed");
     check(offered_closed[0] > 0 && offered_closed[1] > 0, "no source word offered while the core ports were closed");
-    check(resumed >= 0 && resumed <= core_windows[$].rise + 4 + FLAG_CLEAR_CYCLES + 4, "previous stream not taking words after the core reset");
+    check(resumed >= 0 && resumed <= core_windows[$].rise + 4 + longint'(FLAG_CLEAR_CYCLES) + 4, "previous stream not taking words after the core reset");
     check(taken[0] == words[0].size() && taken[1] == words[1].size(),
           $sformatf("words taken %0d and %0d of %0d", taken[0], taken[1], words[0].size()));
     check(rr_expect.size() == 0, "read-return words still expected");
