@@ -109,8 +109,9 @@ stream counts as the older. Once both streams run, field numbers are not
 compared again.
 
 While a stream discards after reset its ready is high every other cycle. A
-stream whose row start waits for the band (see Band rows) may take a few more
-words into its input buffer before its ready falls.
+stream whose row start or field opening waits for the band (see Rows, markers
+and the band) may take up to four more words into its input buffer before its
+ready falls.
 
 A stream also stalls at the start of a source row that could target a band
 row that the stripes still hold (see Band rows).
@@ -310,7 +311,7 @@ A stripe reads out row ``a`` once ``F`` of both sources at both of its lanes
 is at least ``a + 1``, or at least ``a`` if ``a`` is the last row of its field. In this comparison the difference
 between ``F`` and the row is taken modulo 256 in the range -2 to 253, because
 ``F`` is never more than two rows behind a row that the readout waits for,
-and an early field end can put it up to 135 rows ahead. The front end's
+and early field ends can put it up to 145 rows ahead. The front end's
 larger of ``F`` and ``s - 4`` is an ordinary signed comparison modulo 256.
 Before it sends row ``a`` it sends its own columns 0 and 59 of rows ``a - 1``,
 ``a`` and ``a + 1`` to the west and east neighbours, three transfers to each
@@ -323,7 +324,7 @@ field, and columns outside the field, count as having no hit flag. When row
 A stream starts source row ``s`` only if ``s + 4 - rel_row``, taken modulo
 256 as an unsigned number, is at most 15, with ``rel_row`` the minimum over
 the four stripes. A field-start word closes the open field at once, but the
-new field opens, and the stream takes its next word, only once the new
+new field opens, and the stream handles its next word, only once the new
 field's first row passes the same test. Without that, a field with no blocks
 would raise ``F`` by a further 135 rows before the readout had passed the
 rows of the field before it. The difference is never negative, because no stripe
