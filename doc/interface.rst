@@ -110,8 +110,8 @@ compared again.
 
 While a stream discards after reset its ready is high every other cycle. A
 stream whose row start or field opening waits for the band (see Rows, markers
-and the band) may take up to four more words into its input buffer before its
-ready falls.
+and the band) may take up to five more words, into its capture register and
+its four-word buffer, before its ready falls.
 
 A stream also stalls at the start of a source row that could target a band
 row that the stripes still hold (see Band rows).
