@@ -68,7 +68,8 @@
       "+test=fabric_reset +seed=1",
       "+test=throttle +seed=1",
       "+test=edges +seed=1",
-      "+test=pan +seed=1"
+      "+test=pan +seed=1",
+      "+test=band +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

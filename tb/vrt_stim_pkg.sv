@@ -57,7 +57,9 @@ package vrt_stim_pkg;
     PAT_ROW_HOLES,
     PAT_COL_HOLES,
     PAT_STARVE,
-    PAT_PAN
+    PAT_PAN,
+    PAT_BURST,
+    PAT_RELEASE
   } pattern_e;
 
   function automatic logic [31:0] make_record(int vx, int vy, int depth, int conf, bit junk);
@@ -242,6 +244,51 @@ package vrt_stim_pkg;
           if (row >= 60 && row < 76 && col >= 100 && col < 140) dx = (col < 120) ? -3 : 3;
           fg = shifted(dx, 0, int'(fg_random[3:0]), int'(fg_random[15:8]), fg_random);
           bg = shifted(1, 0, int'(bg_random[3:0]), int'(bg_random[15:8]), bg_random);
+          // blocks past the field's end would win on its last row, column 0 included, if they were taken
+          if (row >= FIELD_ROWS) begin
+            fg = shifted(0, -1, 0, 255, fg_random);
+            bg = shifted(0, -1, 0, 255, bg_random);
+          end
+        end
+        PAT_BURST: begin
+          // Stripe 1's foreground lane backs up behind the last blocks of each row while its
+          // background lane stays free. The previous field's records go four rows up. The
+          // last four of them are the first hits of its columns 0, 4, 52 and 56 there, and no
+          // record reaches the columns 4m + 3 beside them.
+          dx = 0;
+          dy = 0;
+          if (col / STRIPE_COLS == 1 && (local_col < 12 || local_col >= STRIPE_COLS - 12)) begin
+            if (stream == NEXT) begin
+              dx = (local_col % 4 == 0) ? 1 : (local_col % 4 == 3) ? -1 : 0;
+            end else begin
+              dy = -4;
+              dx = (local_col == 59) ? -3 : (local_col == 58) ? -6 : 4 * (local_col / 4) + 1 - local_col;
+            end
+          end else if (col / STRIPE_COLS == 0 && local_col >= STRIPE_COLS - 6 && stream == PREV) begin
+            dy = -4;
+            dx = (local_col == 59) ? 5 : (local_col == 58) ? 2 : STRIPE_COLS + 1 - local_col;
+          end
+          fg = shifted(dx, dy, int'(fg_random[3:0]), int'(fg_random[15:8]), fg_random);
+          bg = shifted(0, 0, int'(bg_random[3:0]), int'(bg_random[15:8]), bg_random);
+        end
+        PAT_RELEASE: begin
+          // the next field's records take stripe 1 into bank 0, most densely at the row ends,
+          // and the first records of each previous field's row reach four rows down in stripe 1
+          dx = 0;
+          dy = 0;
+          if (stream == NEXT) begin
+            if (col / STRIPE_COLS == 1) begin
+              dx = 4 * (local_col / 4) + int'(fg_random[8]) - local_col;
+            end else if (col / STRIPE_COLS == 0 && local_col >= STRIPE_COLS - 7) begin
+              dx = (local_col < STRIPE_COLS - 3) ? STRIPE_COLS - local_col : STRIPE_COLS + 4 - local_col;
+            end else if (col / STRIPE_COLS == 2 && local_col < 5) begin
+              dx = (local_col < 2) ? -4 : (local_col < 4) ? -6 : -7;
+            end
+          end else if (col / STRIPE_COLS == 1 && local_col < 8) begin
+            dy = 4;
+          end
+          fg = shifted(dx, dy, int'(fg_random[3:0]), int'(fg_random[15:8]), fg_random);
+          bg = shifted(dx, dy, int'(bg_random[3:0]), int'(bg_random[15:8]), bg_random);
         end
         default: begin
           fg = '0;
@@ -255,6 +302,7 @@ package vrt_stim_pkg;
 
   typedef struct {
     bit pause;
+    bit sync;
     int cycles;
     bit cfg;
     logic [63:0] data;
@@ -268,17 +316,23 @@ package vrt_stim_pkg;
     int gap_percent;
     bit drop_held;
     rng random;
+    stream_source peer;
+    int syncs_passed;
+    bit at_sync;
 
     function new(int seed, int stream);
       random = new(seed, stream + 10);
       pause_left = 0;
       gap_percent = 0;
       drop_held = 1'b0;
+      syncs_passed = 0;
+      at_sync = 1'b0;
     endfunction
 
     function void push_word(bit cfg, logic [63:0] data);
       source_item_t item;
       item.pause = 1'b0;
+      item.sync = 1'b0;
       item.cycles = 0;
       item.cfg = cfg;
       item.data = data;
@@ -288,7 +342,19 @@ package vrt_stim_pkg;
     function void push_pause(int cycles);
       source_item_t item;
       item.pause = 1'b1;
+      item.sync = 1'b0;
       item.cycles = cycles;
+      item.cfg = 1'b0;
+      item.data = '0;
+      items.push_back(item);
+    endfunction
+
+    // the stream holds here until the peer stream reaches its matching sync
+    function void push_sync();
+      source_item_t item;
+      item.pause = 1'b0;
+      item.sync = 1'b1;
+      item.cycles = 0;
       item.cfg = 1'b0;
       item.data = '0;
       items.push_back(item);
@@ -327,6 +393,8 @@ package vrt_stim_pkg;
     function void flush();
       items.delete();
       pause_left = 0;
+      syncs_passed = 0;
+      at_sync = 1'b0;
     endfunction
 
     // called when no word is held; returns 1 with the next word to offer
@@ -339,6 +407,15 @@ package vrt_stim_pkg;
         return 1'b0;
       end
       if (items.size() == 0) begin
+        return 1'b0;
+      end
+      if (items[0].sync) begin
+        at_sync = 1'b1;
+        if (peer.syncs_passed > syncs_passed || (peer.at_sync && peer.syncs_passed == syncs_passed)) begin
+          void'(items.pop_front());
+          at_sync = 1'b0;
+          syncs_passed++;
+        end
         return 1'b0;
       end
       if (gap_percent > 0 && random.chance(gap_percent)) begin

@@ -11,6 +11,8 @@ module vrt_tb;
   localparam int BEATS_PER_FIELD = BEATS_PER_ROW * FIELD_ROWS;
   localparam real FAB_PERIOD_NS = 1.25;
   localparam int STALL_LIMIT = 40000;
+  // rows 4 to 133 raise F, and the field's end sends one more marker
+  localparam int FIELD_CYCLES_TWO_LANES = 1 + FIELD_BLOCKS + (FIELD_ROWS - 5) + 1;
   localparam int ERROR_LIMIT = 10;
 
   // clocks and resets
@@ -108,12 +110,21 @@ module vrt_tb;
     end
   endfunction
 
+  // The ports' state is unknown until the core reset has acted at power-up,
+  // from the third clock edge with rst_n low, so the sources wait four edges.
+  bit sources_on = 1'b0;
+
+  initial begin
+    repeat (4) @(posedge clk);
+    sources_on = 1'b1;
+  end
+
   // source drivers
   for (genvar s = 0; s < 2; s++) begin : g_source
     always @(posedge clk) begin
       bit cfg;
       logic [63:0] data;
-      if (source[s] != null) begin
+      if (source[s] != null && sources_on) begin
         if (src_valid[s] !== 1'b1 || src_ready[s] === 1'b1 || source[s].drop_held) begin
           source[s].drop_held = 1'b0;
           if (source[s].advance(cfg, data)) begin
@@ -169,7 +180,7 @@ module vrt_tb;
   int fields_total = 0;
   int beats_total = 0;
   int words_taken[2] = '{0, 0};
-  int first_block_cycle[int];
+  int first_block_cycle[2][int];
   int stalled_cycles = 0;
   int band_full_holds = 0;
   int max_skew_rows = 0;
@@ -245,10 +256,10 @@ module vrt_tb;
     if (model.running() && stream_row(NEXT) - stream_row(PREV) > max_skew_rows) begin
       max_skew_rows = stream_row(NEXT) - stream_row(PREV);
     end
-    if (stream == PREV && !src_cfg[stream] && model.running()) begin
-      field = model.field(model.current[PREV]);
-      if (field != null && field.blocks[PREV] == 1) begin
-        first_block_cycle[model.current[PREV]] = cycle;
+    if (!src_cfg[stream] && model.running()) begin
+      field = model.field(model.current[stream]);
+      if (field != null && field.blocks[stream] == 1) begin
+        first_block_cycle[stream][model.current[stream]] = cycle;
       end
     end
   endfunction
@@ -308,7 +319,8 @@ module vrt_tb;
       first_ready_pending = '{1'b1, 1'b1};
       seek_ready = '{1'b0, 1'b0};
       model.reset();
-      first_block_cycle.delete();
+      first_block_cycle[PREV].delete();
+      first_block_cycle[NEXT].delete();
       out_field = 0;
       out_beat = 0;
     end
@@ -493,15 +505,25 @@ module vrt_tb;
 
   // sustained full-rate traffic over three fields
   task automatic run_workload();
-    int field_cycles;
+    int field_cycles[2];
     queue_field(PAT_NATURAL, 0, 20);
     queue_field(PAT_NATURAL, 1, 36);
     queue_field(PAT_NATURAL, 2, 52);
     release_resets();
     wait_fields(3);
-    field_cycles = first_block_cycle[2] - first_block_cycle[1];
-    $display("FIGURE field_cycles %0d", field_cycles);
+    for (int s = 0; s < 2; s++) begin
+      field_cycles[s] = first_block_cycle[s][2] - first_block_cycle[s][1];
+    end
+    $display("FIGURE field_cycles %0d", field_cycles[PREV]);
     $display("FIGURE lanes %0d", PROJ_LANES);
+
+    // both streams at the specification's steady-state figure
+    for (int s = 0; s < 2; s++) begin
+      if (PROJ_LANES == 2 && field_cycles[s] != FIELD_CYCLES_TWO_LANES) begin
+        fail($sformatf("a field of the %s stream took %0d cycles in steady state, expected %0d", stream_name(s),
+                       field_cycles[s], FIELD_CYCLES_TWO_LANES));
+      end
+    end
     finish_run(3);
   endtask
 
@@ -637,6 +659,36 @@ module vrt_tb;
     end
   endtask
 
+  // A core reset while the next stream waits after taking its field start. The
+  // sources go on, and the start taken before the reset must not count.
+  task automatic stale_start_episode();
+    fork
+      core_reset_pulse(3 + script_random.below(4));
+      begin
+        wait_core_reset();
+        for (int s = 0; s < 2; s++) begin
+          source[s].flush();
+          source[s].drop_held = 1'b1;
+        end
+        source[PREV].push_blocks(plan(PAT_RANDOM, 12, 32, PREV), 0, 299);
+        for (int s = 0; s < 2; s++) begin
+          source[s].push_field(plan(PAT_NATURAL, 7, 44, s), 200);
+          source[s].push_field(plan(PAT_NATURAL, 8, 20, s), 12 * FIELD_COLS);
+        end
+      end
+    join
+    while (model.state[NEXT] != WAIT) @(negedge clk);
+    wait_cycles(10 + script_random.below(20));
+    core_reset_pulse(3 + script_random.below(4));
+    while (out_beat < 4 * BEATS_PER_ROW) @(negedge clk);
+    $display("resync stale start: running field %0d after %0d and %0d seeks", model.number[PREV], model.seeks[PREV],
+             model.seeks[NEXT]);
+    if (!model.running() || model.number[PREV] != 8 || model.number[NEXT] != 8 || model.seeks[PREV] != 1 ||
+        model.seeks[NEXT] != 0) begin
+      fail("resync stale start did not run field 8 after one seek of the previous stream");
+    end
+  endtask
+
   task automatic run_resync();
     int episode_fields;
     queue_field(PAT_NATURAL, 0, 20, 20 * FIELD_COLS);
@@ -652,6 +704,7 @@ module vrt_tb;
     // at a difference of 8 prev yields, whichever stream starts first
     resync_episode("8 apart, prev last", '{2, 10}, '{10}, 1'b0, 1, 0);
     resync_episode("8 apart, prev first", '{12, 4}, '{4}, 1'b1, 1, 0);
+    stale_start_episode();
 
     // Equal numbers, then a field closed after three rows. The next field's rows
     // are 140 ahead of the band's reset value and must wait until it is read out.
@@ -754,6 +807,40 @@ module vrt_tb;
     finish_run(3);
   endtask
 
+  // A stripe's foreground lane backed up behind each row's end while its background
+  // lane runs free, then a stripe that releases its rows last while a stream waits
+  // for the band.
+  task automatic run_band();
+    field_plan burst;
+    field_plan late;
+    for (int s = 0; s < 2; s++) begin
+      burst = plan(PAT_BURST, 0, 57, s);
+      source[s].push_start(burst);
+      // A pause in each row lets the readout wait for the row end, and the streams
+      // meet again before the last 48 blocks, so that both bursts overlap.
+      for (int row = 0; row < FIELD_ROWS; row++) begin
+        source[s].push_blocks(burst, row * FIELD_COLS, row * FIELD_COLS + 191);
+        source[s].push_pause(120);
+        source[s].push_sync();
+        if (s == NEXT) source[s].push_pause(1 + script_random.below(12));
+        source[s].push_blocks(burst, row * FIELD_COLS + 192, row * FIELD_COLS + FIELD_COLS - 1);
+      end
+
+      // The next stream starts ten rows late, so that the previous one waits for the
+      // band, and it pauses before each row, so that its dense start of a row meets
+      // the end of the readout's row at some of them.
+      late = plan(PAT_RELEASE, 1, (s == PREV) ? 57 : 7, s);
+      source[s].push_start(late);
+      if (s == NEXT) source[s].push_pause(2500);
+      for (int row = 0; row < FIELD_ROWS; row++) begin
+        if (s == NEXT) source[s].push_pause(1 + script_random.below(250));
+        source[s].push_blocks(late, row * FIELD_COLS, row * FIELD_COLS + FIELD_COLS - 1);
+      end
+    end
+    release_resets();
+    finish_run(2);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -761,6 +848,8 @@ module vrt_tb;
     for (int s = 0; s < 2; s++) begin
       source[s] = new(seed, s);
     end
+    source[PREV].peer = source[NEXT];
+    source[NEXT].peer = source[PREV];
     out_random = new(seed, 3);
     rr_random = new(seed, 4);
     script_random = new(seed, 5);
@@ -777,6 +866,7 @@ module vrt_tb;
       "throttle": run_throttle();
       "edges": run_edges();
       "pan": run_pan();
+      "band": run_band();
       default: finish_fail($sformatf("unknown test %s", test_name));
     endcase
   end
