@@ -15,6 +15,8 @@ PNR_VERSION = $(shell $(PNR_TOOL) --version 2>/dev/null | head -1)
 
 # simulation and equivalence
 SIM_TOOL = poppy
+SIM_VERILATE = $(SIM_TOOL) verilate
+SIM_FOURSTATE = $(SIM_TOOL) sim --timescale 1ns/1ps --seed 1 --threads $(THREADS) -f
 EQUIV_TOOL = eqcheck
 
 # Equivalence of a layout's netlist with the RTL. The chains are stitched by
