@@ -7,6 +7,7 @@ BUILD ?= build
 
 include tools/tools.mk
 -include model/murphi/model.mk
+include scripts/checks.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -187,3 +188,8 @@ ci: $(BUILD)/$(CI_LEVEL)/eqcheck/passed
 .PRECIOUS: $(BUILD)/%/1_synth.v $(BUILD)/%/.synth.sum $(BUILD)/%/reports/placed_timing.rpt $(BUILD)/%/.report.sum \
   $(foreach stage,$(PNR_STAGES),$(BUILD)/%/$($(stage)_DB).odb $(BUILD)/%/.$(stage).sum) \
   $(BUILD)/%/$(final_DB).gds $(BUILD)/%/.gds.sum
+
+# no control output unknown after reset, in a four-state simulation of the RTL
+.PHONY: fourstate
+fourstate:
+	SIM_RUN='$(SIM_FOURSTATE)' scripts/fourstate.sh $(BUILD)/fourstate

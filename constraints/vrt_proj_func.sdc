@@ -50,3 +50,10 @@ set_input_delay {*}$outside -min 0 [get_ports rel_row*]
 # test
 set_input_delay {*}$outside 0 [get_ports {scan_en test_mode scan_in*}]
 set_output_delay {*}$outside 0 [get_ports scan_out*]
+
+# The chains move only in shift mode, which has its own constraints. Hold
+# stays timed, since the first flop of each chain still captures scan_in.
+set_false_path -setup -from [get_ports scan_in*]
+
+# The chains move only in shift mode, which has its own constraints.
+set_false_path -setup -to [get_ports scan_out*]

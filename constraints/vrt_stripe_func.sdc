@@ -66,3 +66,10 @@ set_max_delay $clk_period -ignore_clock_latency -from $static_inputs
 
 # A constant input has no hold to keep.
 set_false_path -hold -from $static_inputs
+
+# The chains move only in shift mode, which has its own constraints. Hold
+# stays timed, since the first flop of each chain still captures scan_in.
+set_false_path -setup -from [get_ports scan_in*]
+
+# The chains move only in shift mode, which has its own constraints.
+set_false_path -setup -to [get_ports scan_out*]

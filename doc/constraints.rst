@@ -86,7 +86,9 @@ Static and test inputs
 
 In ``func`` mode ``scan_en`` and ``test_mode`` are held at 0 by case
 analysis. The chains carry no data there, so paths from ``scan_in`` and to
-``scan_out`` are false paths. ``has_west`` and ``has_east`` are tied to
+``scan_out`` are false paths for setup. Their hold checks stay, with input
+and output delays of 0, because the first flop of each chain still captures
+``scan_in`` at every edge. ``has_west`` and ``has_east`` are tied to
 constants by the top and get no budget. They are bounded by a
 ``set_max_delay`` of one period and have no hold check, so no endpoint is
 left unconstrained.

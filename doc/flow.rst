@@ -20,7 +20,8 @@ Target                      What it builds
 ``make LEVEL``              the same as ``LEVEL-place``
 ``make LEVEL-cts``          clock tree and hold repair
 ``make LEVEL-groute``       global routes, with timing repaired on them
-``make LEVEL-route``        detailed routes
+``make LEVEL-route``        detailed routes, repaired on extracted
+                            parasitics
 ``make LEVEL-final``        fill, and the final database, DEF, netlist and
                             SPEF
 ``make LEVEL-gds``          ``6_final.gds``
@@ -51,33 +52,29 @@ stage that reads the edited file.
 Stages
 ------
 
-======================  ===============================  ==========================
-Script                  Output                           Work
-======================  ===============================  ==========================
-synthesis script        ``1_synth.v``                    netlist and cell reports
-``floorplan.tcl``       ``2_1_floorplan.odb``            outline, rows, tracks,
-                                                         macros, pins, taps
-``scan_swap.tcl``       ``2_2_scan_swap.odb``            flops swapped to scan flops
-``pdn.tcl``             ``2_3_pdn.odb``                  power grid
-``global_place.tcl``    ``3_1_global_place.odb``         first global placement
-``scan_stitch.tcl``     ``3_2_scan_stitch.odb``          chains stitched by
-                                                         location, placement refined
-``repair.tcl``          ``3_3_repair.odb``               repair of design and timing
-``detail_place.tcl``    ``3_4_detail_place.odb``         legal placement
-``report.tcl``          ``reports/placed_timing.rpt``    setup and hold at SS and FF
-``clock_tree.tcl``      ``4_1_cts.odb``                  clock tree, memories on it,
-                                                         setup repair
-``hold.tcl``            ``4_2_hold.odb``                 hold repair
-``global_route.tcl``    ``5_1_global_route.odb``         global routes, repair on
-                                                         them
-``detail_route.tcl``    ``5_2_detail_route.odb``         detailed routes
-``fill.tcl``            ``5_3_fill.odb``                 filler cells in every gap
-``final.tcl``           ``6_final.odb``                  final DEF, netlist, SPEF
-                                                         and timing report
-``gds.py``              ``6_final.gds``                  the kit's cells merged
-``abstract.tcl``        ``build/views/LEVEL.lef``        LEF abstract
-``timing_view.tcl``     ``build/views/LEVEL_CORNER.lib`` Liberty view of a corner
-======================  ===============================  ==========================
+======================  ==================================  ==============================================
+Script                  Output                              Work
+======================  ==================================  ==============================================
+synthesis script        ``1_synth.v``                       netlist and cell reports
+``floorplan.tcl``       ``2_1_floorplan.odb``               outline, rows, tracks, macros, pins, taps
+``scan_swap.tcl``       ``2_2_scan_swap.odb``               flops swapped to scan flops
+``pdn.tcl``             ``2_3_pdn.odb``                     power grid
+``global_place.tcl``    ``3_1_global_place.odb``            first global placement
+``scan_stitch.tcl``     ``3_2_scan_stitch.odb``             chains stitched by location, placement refined
+``repair.tcl``          ``3_3_repair.odb``                  repair of design and timing
+``detail_place.tcl``    ``3_4_detail_place.odb``            legal placement
+``report.tcl``          ``reports/placed_timing.rpt``       setup and hold at SS and FF
+``clock_tree.tcl``      ``4_1_cts.odb``                     clock tree, memories on it, setup repair
+``hold.tcl``            ``4_2_hold.odb``                    hold repair
+``global_route.tcl``    ``5_1_global_route.odb``            global routes, repair on them
+``detail_route.tcl``    ``5_2_detail_route.odb``            detailed routes
+``route_repair.tcl``    ``5_3_route_repair.odb``            repair on extracted parasitics
+``fill.tcl``            ``5_4_fill.odb``                    filler cells in every gap
+``final.tcl``           ``6_final.odb``                     final DEF, netlist, SPEF and timing report
+``gds.py``              ``6_final.gds``                     the kit's cells merged
+``abstract.tcl``        ``build/views/LEVEL.lef``           LEF abstract
+``timing_view.tcl``     ``build/views/LEVEL_CORNER.lib``    Liberty view of one corner
+======================  ==================================  ==============================================
 
 Every database has a DEF and a Verilog netlist beside it
 (``2_1_floorplan.def``, ``2_1_floorplan.v`` and so on), a picture in
@@ -120,8 +117,12 @@ Routing
 The partitions route signals on M2 to M5, with cell pins reached on M1, and
 clocks on M4 and M5. Global routing takes 25% off every layer's capacity.
 The router's remaining violations are written to ``reports/route_drc.rpt``
-and counted in the log (``router violations``). Filler cells of every
-threshold voltage then fill every gap, since the rows must be continuous.
+and counted in the log (``router violations``). The next stage repairs
+setup and hold once more on extracted parasitics, with a hold margin of
+``routed_hold_margin`` (10 ps), routes the changed nets again and counts
+the violations anew (``reports/route_repair_drc.rpt``). Filler cells of
+every threshold voltage then fill every gap, since the rows must be
+continuous.
 
 The final stage writes ``6_final.odb``, ``6_final.def`` and ``6_final.v``
 before it extracts parasitics with the kit's rules, because extraction
@@ -229,7 +230,10 @@ A level is a folder ``flow/LEVEL/`` that holds:
   ``clock_max_skew``         30 ps    skew limit of the tree builder
   ``clock_max_slew``         50 ps    slew aim at register clock pins
   ``clock_route_min_layer``  M4       lowest layer of clock wires
+  ``setup_margin``           10 ps    setup slack that repair aims for
   ``hold_margin``            15 ps    hold slack that repair aims for
+                                      before routing
+  ``routed_hold_margin``     10 ps    the same on extracted parasitics
   ``route_adjustment``       0.25     capacity taken off each layer in
                                       global routing
   =========================  =======  ===================================

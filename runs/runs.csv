@@ -9,3 +9,12 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 007,shuksan_vrt,placed with the read-return regions,100.9,0.0,12.1,0.094,-,4102.6
 008,shuksan_vrt,placed with fences,-8.5,-8.5,12.6,0.097,-,3642.5
 009,shuksan_vrt,placed,75.4,0.0,15.4,0.094,-,3929.4
+010,vrt_stripe,placed,70.1,0.0,0.7,0.099,-,2351.0
+011,vrt_proj,routed with pins under the straps,-,-,-,0,106,-
+011,vrt_stripe,routed with pins under the straps,-,-,-,0,48,-
+012,vrt_stripe,routed with abutted macros,-,-,-,0,2,-
+013,vrt_proj,routed,30.0,0.0,14.3,0,0,1126.4
+013,vrt_stripe,routed,7.6,0.0,13.8,0,0,-
+014,vrt_stripe,sign-off with full scan false paths,11.5,0.0,-10.5,0,0,2452.3
+016,vrt_proj,routed,15.6,0.0,14.2,0,0,1134.3
+016,vrt_stripe,routed,12.2,0.0,13.7,0,0,2402.0

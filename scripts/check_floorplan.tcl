@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     lappend macros $inst
-  } else {
+  } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
     lappend cells $inst
     set placed_area [expr {$placed_area + [box_area [$inst getBBox]]}]
   }

@@ -13,16 +13,15 @@ set memory_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
+    if {[$iterm getNet] eq "NULL"} continue
     set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
     if {$pin ne "NULL" && [get_property $pin is_clock]} {
-      lappend memory_clocks $iterm $net
+      lappend memory_clocks $iterm
       $iterm disconnect
     }
   }
 }
-puts "memory clock pins: [expr {[llength $memory_clocks] / 2}]"
+puts "memory clock pins: [llength $memory_clocks]"
 
 # tree
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
@@ -75,7 +74,7 @@ if {[llength $memory_clocks] && ![llength $leaves]} {
 }
 set halo [expr {round(($macro_halo + 0.5) * $dbu)}]
 set count 0
-foreach {iterm old_net} $memory_clocks {
+foreach iterm $memory_clocks {
   set inst [$iterm getInst]
   lassign [center [$iterm getBBox]] pin_x pin_y
   set nearest ""
@@ -98,7 +97,7 @@ foreach {iterm old_net} $memory_clocks {
 
   # beside the pin, outside the macro's keep-out
   set box [$inst getBBox]
-  lassign [center $box] macro_x macro_y
+  set macro_x [lindex [center $box] 0]
   set width [[$buffer getMaster] getWidth]
   set x [expr {$pin_x < $macro_x ? [$box xMin] - $halo - $width : [$box xMax] + $halo}]
   $buffer setLocation $x $pin_y
@@ -117,7 +116,7 @@ report_clock_skew
 report_clock_latency
 report_slack "after the tree"
 
-repair_timing -setup -setup_margin 10 -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -12,7 +12,7 @@ report_slack "global routes"
 # repair on the routed wires, with the routes kept up to date
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -61,7 +61,7 @@ source flow/$level/settings.tcl
 # stage settings that a level may leave at the flow's value
 foreach {name value} {
   clock_route_min_layer M4 clock_max_skew 30 clock_max_slew 50
-  hold_margin 15 routed_hold_margin 10 route_adjustment 0.25
+  setup_margin 10 hold_margin 15 routed_hold_margin 10 route_adjustment 0.25
 } {
   if {![info exists $name]} {
     set $name $value
@@ -147,6 +147,7 @@ proc check_constraints {} {
   if {[llength $gaps]} {
     error "check_setup: [join $gaps {; }], see $report"
   }
+  puts "constraints: every endpoint timed"
 }
 
 # The flow reads the functional constraints with the scan controls free, so

@@ -8,7 +8,7 @@ estimate_parasitics -placement
 
 # slew, load and fanout, then setup at SS
 repair_design
-repair_timing -setup -setup_margin 10 -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 report_worst_slack -max
 report_tns
 

@@ -9,7 +9,7 @@ load_constraints
 # extracts nothing itself, since extraction drops the router's patches.
 if {![run_hook routed_repair]} {
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0 -skip_buffer_removal
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
   repair_timing -hold -hold_margin $routed_hold_margin
   detailed_placement
   check_placement -verbose
