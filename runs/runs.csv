@@ -18,3 +18,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 014,vrt_stripe,sign-off with full scan false paths,11.5,0.0,-10.5,0,0,2452.3
 016,vrt_proj,routed,15.6,0.0,14.2,0,0,1134.3
 016,vrt_stripe,routed,12.2,0.0,13.7,0,0,2402.0
+017,vrt_proj,signed off,39.9,0.0,12.9,0,0,1135.0
+017,vrt_stripe,signed off,13.9,0.0,13.6,0,0,2402.0

@@ -17,15 +17,35 @@ model = ["sim/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "vrt_proj"
-lef = "build/views/vrt_proj.lef"
+lef = "build/shuksan_vrt/routed_views/vrt_proj.lef"
 gds = "build/vrt_proj/6_final.gds"
-lib = { slow = "build/views/vrt_proj_ss.lib", fast = "build/views/vrt_proj_ff.lib" }
+lib = { slow = "build/views/vrt_proj_ss.lib", fast = "build/views/vrt_proj_ff.lib", typical = "build/views/vrt_proj_tt.lib" }
 
 [[macro]]
 name = "vrt_stripe"
-lef = "build/views/vrt_stripe.lef"
+lef = "build/shuksan_vrt/routed_views/vrt_stripe.lef"
 gds = "build/vrt_stripe/6_final.gds"
-lib = { slow = "build/views/vrt_stripe_ss.lib", fast = "build/views/vrt_stripe_ff.lib" }
+lib = { slow = "build/views/vrt_stripe_ss.lib", fast = "build/views/vrt_stripe_ff.lib", typical = "build/views/vrt_stripe_tt.lib" }
+
+# The scan ports carry no data in the functional mode and are timed there
+# for hold alone, so that the layout pads the chains' ends for shift mode.
+# They take the budget of the source streams beside them.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.420]
+
+# scan ports in functional mode: setup is a false path there (see Constraints)
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
 
 [[mode]]
 name = "func"
