@@ -261,3 +261,11 @@ are unique at synthesis, against 52,000. The counts come from the flow's
 reports of the runs recorded under Runs.
 
 The floorplan, with the outline that these sizes give, is in Floorplan.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 8ea3cc0, after the last change that the first
+layouts, the gate simulations and the protocol models called for. A later
+change to the RTL needs a reason from a report, a review or a failing test,
+and is recorded with it under Runs.
