@@ -193,3 +193,15 @@ ci: $(BUILD)/$(CI_LEVEL)/eqcheck/passed
 .PHONY: fourstate
 fourstate:
 	SIM_RUN='$(SIM_FOURSTATE)' scripts/fourstate.sh $(BUILD)/fourstate
+
+# small pictures of the final layouts for the documents (doc/images, committed)
+PICTURE_RESOLUTION ?= 0.4
+.PHONY: pictures
+pictures:
+	@mkdir -p $(BUILD)/pictures
+	@for level in $(LEVELS); do \
+	  LEVEL=$$level DEF=$(BUILD)/$$level/$(final_DB).def IMAGE=doc/images/$$level.png RESOLUTION=$(PICTURE_RESOLUTION) \
+	  MACROS='$(sort $(foreach level,$(LEVELS),$($(level)_MACROS)))' \
+	  VIEW_LEFS="$$(ls $(BUILD)/shuksan_vrt/routed_views/*.lef 2>/dev/null | tr '\n' ' ')" \
+	  $(IMAGE_RUN) flow/scripts/picture.tcl > $(BUILD)/pictures/$$level.log 2>&1 || exit 1; \
+	done
