@@ -34,7 +34,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-$(BUILD)/%/eqcheck/passed: $(BUILD)/%/$(EQUIV_DB).odb $(BUILD)/%/1_synth.v $(EQUIV_JOB)
+$(BUILD)/%/equiv/passed: $(BUILD)/%/$(EQUIV_DB).odb $(BUILD)/%/1_synth.v $(EQUIV_JOB)
 	rm -rf $(@D) && mkdir -p $(@D)/in
 	cp -r $(BUILD)/$*/stages $(@D)/in/stages
 	$(SYNTH_TOOL) ref --top $($*_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) \
@@ -50,3 +50,10 @@ $(BUILD)/%/eqcheck/passed: $(BUILD)/%/$(EQUIV_DB).odb $(BUILD)/%/1_synth.v $(EQU
 	cd $$(realpath $(@D)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; test $$status -eq 0
 	touch $@
+
+# every tool that the build and CI call must be installed
+.PHONY: tools-check
+tools-check:
+	@for tool in signoff $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) openroad verilator yosys klayout; do \
+	  command -v $$tool > /dev/null 2>&1 || { echo "missing tool: $$tool"; exit 1; }; \
+	done
