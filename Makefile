@@ -147,7 +147,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
 # targets per level
 define level_targets
 .PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-place $(1)-all $(1)-check $(1)-clean
-.PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-eqcheck
+.PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-equiv
 $(1)-synth: $$(BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $$(BUILD)/$(1)/$$(pdn_DB).odb
 $(1)-place: $$(BUILD)/$(1)/reports/placed_timing.rpt
@@ -157,7 +157,7 @@ $(1)-route: $$(BUILD)/$(1)/$$(route_repair_DB).odb
 $(1)-final: $$(BUILD)/$(1)/$$(final_DB).odb
 $(1)-gds: $$(BUILD)/$(1)/$$(final_DB).gds
 $(1)-views: $$(VIEWS)/$(1).lef $$(foreach corner,$$(VIEW_CORNERS),$$(VIEWS)/$(1)_$$(corner).lib)
-$(1)-eqcheck: $$(BUILD)/$(1)/eqcheck/passed
+$(1)-equiv: $$(BUILD)/$(1)/equiv/passed
 $(1)-all $(1): $(1)-place
 $(1)-check: $$(if $$(CHECK_DB),$$(CHECK_DB),$(1)-place)
 	LEVEL=$(1) BUILD_DIR=$$(BUILD)/$(1) FLOW_DIR=flow/$(1) DB=$$(or $$(CHECK_DB),$$(BUILD)/$(1)/$$(detail_place_DB).odb) \
@@ -182,7 +182,7 @@ views: $(addsuffix -views,$(PARTITIONS))
 # and scan check on the legal placement that follows. The keep-outs hold
 # only once the cells stand in rows.
 CI_LEVEL := vrt_stripe
-ci: $(BUILD)/$(CI_LEVEL)/eqcheck/passed
+ci: $(BUILD)/$(CI_LEVEL)/equiv/passed
 	$(MAKE) $(CI_LEVEL)-check
 
 .PRECIOUS: $(BUILD)/%/1_synth.v $(BUILD)/%/.synth.sum $(BUILD)/%/reports/placed_timing.rpt $(BUILD)/%/.report.sum \

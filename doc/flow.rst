@@ -27,7 +27,7 @@ Target                      What it builds
 ``make LEVEL-gds``          ``6_final.gds``
 ``make LEVEL-views``        the level's LEF abstract and Liberty views in
                             ``build/views/``
-``make LEVEL-eqcheck``      equivalence of the netlist after the scan stitch
+``make LEVEL-equiv``        equivalence of the netlist after the scan stitch
                             with the RTL
 ``make LEVEL-check``        the floorplan and scan check on the placed design
 ``make LEVEL-clean``        removes ``build/LEVEL``

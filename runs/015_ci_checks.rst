@@ -15,8 +15,8 @@ Each check was seen to fail:
 ========================================  ======================================
 Fault put in a copy                       Result
 ========================================  ======================================
-one ``AND2x2`` of the netlist made        eqcheck exit 1, ``NOT-EQUIVALENT``,
-an ``OR2x2``                              suspect ``_14864_``
+one ``AND2x2`` of the netlist made        equivalence check failed (exit 1),
+an ``OR2x2``                              pointing at net ``_14864_``
 ``get_ports rd_credits`` in the           the stage stops, as the name
 constraints                               matches nothing
 output delay of ``upd_*_credit``          ``check_setup`` gaps, stage stops
