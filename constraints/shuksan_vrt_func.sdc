@@ -8,9 +8,8 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -setup 35 [get_clocks fab_clk]
 set_clock_uncertainty -hold 8 [get_clocks {clk fab_clk}]
 
-# The interpolator's fabric clock is asynchronous to the core clock, and no
-# signal crosses between the two domains.
-set_clock_groups -asynchronous -group [get_clocks clk] -group [get_clocks fab_clk]
+# The interpolator's fabric clock is asynchronous to the core clock. No
+# signal crosses between the two domains, so they need no clock groups.
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -63,12 +62,31 @@ set_max_delay $fab_period -ignore_clock_latency -from [get_ports fab_rst_n]
 # A pin that a synchronizer samples has no hold to keep.
 set_false_path -hold -from [get_ports fab_rst_n]
 
-# test
-set_input_delay {*}$core_outside 0 [get_ports {scan_en test_mode scan_in*}]
-set_output_delay {*}$core_outside 0 [get_ports scan_out*]
+# Test. The scan controls are constant in each mode and get no delay, as
+# they reach the registers of both clocks. The scan pins stand on the north
+# edge with the source streams and take their budget, and the last chain,
+# the fabric's, that of the read-return bus.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 23} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_outside -max 420 [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max 420 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$fabric_outside -max 500 [get_ports {scan_in[23]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[23]}]
+set_output_delay {*}$fabric_outside -max 500 [get_ports {scan_out[23]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[23]}]
 
-# The chains move only in shift mode, which has its own constraints.
-set_false_path -from [get_ports scan_in*]
+# The chains move only in shift mode, which has its own constraints. Hold
+# stays timed, so that the layout pads the first and last flop of each
+# chain for that mode.
+set_false_path -setup -from [get_ports scan_in*]
 
-# The chains move only in shift mode, which has its own constraints.
-set_false_path -to [get_ports scan_out*]
+# The chains move only in shift mode, which has its own constraints. Hold
+# stays timed, so that the layout pads the first and last flop of each
+# chain for that mode.
+set_false_path -setup -to [get_ports scan_out*]

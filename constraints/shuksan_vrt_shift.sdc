@@ -9,8 +9,7 @@ set_clock_uncertainty -setup 35 [get_clocks fab_clk]
 set_clock_uncertainty -hold 8 [get_clocks {clk fab_clk}]
 
 # Each chain stays within one clock, so no path joins the two domains in
-# shift mode either.
-set_clock_groups -asynchronous -group [get_clocks clk] -group [get_clocks fab_clk]
+# shift mode either, and they need no clock groups.
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -52,3 +51,9 @@ set_input_delay {*}$fabric_outside -max $shift_budget $fabric_inputs
 set_input_delay {*}$fabric_outside -min 0 $fabric_inputs
 set_output_delay {*}$fabric_outside -max $shift_budget $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
+
+# The first stage of each reset synchronizer samples its pin asynchronously.
+# In shift mode it takes the chain's input instead, so only the bound of
+# its setup is kept.
+set_false_path -hold -from [get_ports {rst_n fab_rst_n}] \
+  -to [get_pins {u_core_reset.u_sync.stage1*/D u_fab_reset.u_sync.stage1*/D}]

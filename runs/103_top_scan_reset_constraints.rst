@@ -23,6 +23,8 @@ for setup alone, as in the partitions, ``scan_in[23]`` and
 budget of the source streams beside them (500 ps for the fabric chain).
 No path joins the clocks in either mode, so both files lose their clock
 groups, and the scan controls, constant in each mode, get no delay.
+Sign-off wants a port's maximum delay above 0 against the mean clock
+arrival, which the budget of 420 ps gives.
 
 The next run failed hold in shift mode from ``rst_n`` into the first
 stage of the core reset synchronizer (-23.5 ps at SS). The ``func`` file
@@ -38,7 +40,7 @@ slack (items passed)                33 of 36      33 of 36      36 of 36
 hold WNS, all modes and corners     -21.0 ps      -23.5 ps      +13.6 ps
 setup WNS                           +100.2 ps     +63.2 ps      +63.2 ps
 exceptions, constrained             fail          pass          pass
-sdc                                 fail          fail          see below
+sdc                                 fail          fail          pass
 ==================================  ============  ============  ============
 
 With hold from the scan ports timed, the flow's hold stage adds 2,240

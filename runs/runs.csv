@@ -20,3 +20,11 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 016,vrt_stripe,routed,12.2,0.0,13.7,0,0,2402.0
 017,vrt_proj,signed off,39.9,0.0,12.9,0,0,1135.0
 017,vrt_stripe,signed off,13.9,0.0,13.6,0,0,2402.0
+100,shuksan_vrt,clock tree with the fences kept,19.4,0.0,10.8,-,-,-
+100,shuksan_vrt,clock tree with the fences removed,30.4,0.0,14.6,-,-,-
+101,shuksan_vrt,routed with buffers against crosstalk,-4.2,-4.2,14.1,0,1745,4800.0
+101,shuksan_vrt,routed without them,21.7,0.0,15.0,0,137,-
+102,shuksan_vrt,routed on the hand-off abstracts,-,-,-,0,219,-
+102,shuksan_vrt,routed with the partitions' pins cleared,73.9,0.0,10.3,0,0,3816.1
+103,shuksan_vrt,routed with the scan and reset constraints,57.3,0.0,14.0,0,0,3984.9
+104,shuksan_vrt,routed with M7 every 6 um and no vias at partition pins,73.3,0.0,11.2,0,0,3948.8

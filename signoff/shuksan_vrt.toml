@@ -27,19 +27,6 @@ lef = "build/shuksan_vrt/routed_views/vrt_stripe.lef"
 gds = "build/vrt_stripe/6_final.gds"
 lib = { slow = "build/views/vrt_stripe_ss.lib", fast = "build/views/vrt_stripe_ff.lib", typical = "build/views/vrt_stripe_tt.lib" }
 
-# The scan ports carry no data in the functional mode and are timed there
-# for hold alone, so that the layout pads the chains' ends for shift mode.
-# They take the budget of the source streams beside them.
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.420]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.420]
-
 # scan ports in functional mode: setup is a false path there (see Constraints)
 [[timing.port]]
 name = "scan_*"
@@ -61,6 +48,15 @@ scheme = "reset"
 from = ["rst_n", "fab_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, synchronized in the top"
+
+# The scan inputs of the partitions reach no register in the functional
+# mode, where scan_en holds every chain, and setup from them is cut there.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_proj.scan_in", "u_stripe*.scan_in"]
+modes = ["func"]
+reason = "scan chain inputs, held by scan_en in the functional mode"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -6,15 +6,16 @@ shuksan_vrt_BLACKBOXES = vrt_proj vrt_stripe
 shuksan_vrt_MACROS =
 shuksan_vrt_RESETS = rst_n fab_rst_n
 
-# Partition views at SS and FF. Routed partitions give the hand-off views
-# in $(BUILD)/views. Before that, the top reads views written in its own
-# folder from the partitions' placed databases. With SHUKSAN_VIEW_SOURCE
+# Partition views at SS and FF. The routed partitions give the hand-off
+# views in $(BUILD)/views, which the top reads. An earlier stage of the
+# partitions (SHUKSAN_VIEW_STAGE=3_4_detail_place) gives views written in
+# the top's own folder from their placed databases. With SHUKSAN_VIEW_SOURCE
 # empty, those come from the databases as they stand, and make leaves the
 # partitions' flow alone.
-SHUKSAN_VIEW_STAGE ?= 3_4_detail_place
+SHUKSAN_VIEW_STAGE ?= 6_final
 SHUKSAN_PARTITIONS := vrt_stripe vrt_proj
 ifeq ($(SHUKSAN_VIEW_STAGE),6_final)
-export SHUKSAN_VIEW_DIR := $(BUILD)/views
+export SHUKSAN_VIEW_DIR := $(BUILD)/shuksan_vrt/routed_views
 else
 export SHUKSAN_VIEW_DIR := $(BUILD)/shuksan_vrt/views
 endif
@@ -41,5 +42,29 @@ endef
 $(foreach corner,ss ff,$(eval $(call shuksan_placed_view,$(corner))))
 endif
 
+# The top reads the hand-off views with the obstructions of each abstract
+# cut back from its signal pins. The Liberty views are the same files.
+ifeq ($(SHUKSAN_VIEW_STAGE),6_final)
+$(SHUKSAN_VIEW_DIR)/%.lef: flow/shuksan_vrt/clear_pins.py $(BUILD)/views/%.lef
+	@mkdir -p $(@D)
+	IN=$(BUILD)/views/$*.lef OUT=$@ $(PYTHON_EXE) flow/shuksan_vrt/clear_pins.py
+
+$(SHUKSAN_VIEW_DIR)/%.lib: $(BUILD)/views/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+endif
+
 .PHONY: shuksan_vrt-partition-views
 shuksan_vrt-partition-views: $(shuksan_vrt_DEPENDS)
+
+# The top's GDS takes in each partition's own GDS in place of its abstract.
+SHUKSAN_PARTITION_GDS := $(foreach partition,$(SHUKSAN_PARTITIONS),$(BUILD)/$(partition)/6_final.gds)
+
+$(BUILD)/shuksan_vrt/.gds.sum: flow/shuksan_vrt/gds.py $(BUILD)/shuksan_vrt/6_final.odb $(SHUKSAN_PARTITION_GDS) \
+  $(filter %.lef,$(shuksan_vrt_DEPENDS)) FORCE
+	$(call checksum,'$(SHUKSAN_PARTITIONS)')
+
+$(BUILD)/shuksan_vrt/6_final.gds: $(BUILD)/shuksan_vrt/.gds.sum
+	PLATFORM_DIR=$(PLATFORM_DIR) TOP=shuksan_vrt DEF=$(@D)/6_final.def GDS=$@ \
+	PARTITION_LEFS='$(filter %.lef,$(shuksan_vrt_DEPENDS))' PARTITION_GDS='$(SHUKSAN_PARTITION_GDS)' \
+	$(PYTHON_EXE) flow/shuksan_vrt/gds.py > $(@D)/6_final_gds.log 2>&1 || { tail -20 $(@D)/6_final_gds.log; exit 1; }

@@ -47,4 +47,43 @@ odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer M7] \
   [expr {round($stripe3_west * $dbu)}] 0 \
   [expr {round(($stripe3_west + $late_track_width) * $dbu)}] [expr {round($stripe_top * $dbu)}]
 
+# The top's vias must not come down into a partition's pins, where the
+# partition's own vias meet them from inside (33 nm apart at the north edge
+# of stripe 3). Inside each row of pins the via layers below M5 are closed
+# to a depth of 0.3 um, so that the top reaches every pin on its own layer
+# or from M6.
+set pin_band 0.3
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set outline [$inst getBBox]
+  set rows {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    set box [$iterm getBBox]
+    if {[$box yMax] == [$outline yMax]} {
+      dict lappend rows north [list [$box xMin] [$box xMax]]
+    } elseif {[$box yMin] == [$outline yMin]} {
+      dict lappend rows south [list [$box xMin] [$box xMax]]
+    } elseif {[$box xMin] == [$outline xMin]} {
+      dict lappend rows west [list [$box yMin] [$box yMax]]
+    } elseif {[$box xMax] == [$outline xMax]} {
+      dict lappend rows east [list [$box yMin] [$box yMax]]
+    }
+  }
+  set band [expr {round($pin_band * $dbu)}]
+  dict for {side spans} $rows {
+    set low [expr {[tcl::mathfunc::min {*}[lmap span $spans {lindex $span 0}]] - $band}]
+    set high [expr {[tcl::mathfunc::max {*}[lmap span $spans {lindex $span 1}]] + $band}]
+    switch $side {
+      north { set area [list $low [expr {[$outline yMax] - $band}] $high [$outline yMax]] }
+      south { set area [list $low [$outline yMin] $high [expr {[$outline yMin] + $band}]] }
+      west { set area [list [$outline xMin] $low [expr {[$outline xMin] + $band}] $high] }
+      east { set area [list [expr {[$outline xMax] - $band}] $low [$outline xMax] $high] }
+    }
+    foreach layer {V3 V4} {
+      odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] {*}$area
+    }
+  }
+}
+
 save_stage

@@ -12,4 +12,18 @@ set_io_pin_constraint -pin_names [get_ports {out_*}] -region right:$band_span
 set_io_pin_constraint -pin_names [get_ports {rr_out_*}] -region right:$stripe_span
 set_io_pin_constraint -pin_names [get_ports {rr_in_* fab_clk fab_rst_n}] -region left:$stripe_span
 
-place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 1.0
+# The M6 straps of the grid run out to both side edges in pairs every
+# 6 um, so the pins there keep clear of each pair. Pins three tracks apart
+# leave room for the vias that reach them.
+set pin_clearance 0.2
+set excluded {}
+for {set center [expr {[lindex $core_area 1] + $cross_strap_pitch / 2}]} {$center < [lindex $die_area 3]} \
+    {set center [expr {$center + $cross_strap_pitch}]} {
+  set low [expr {$center - $cross_strap_width / 2 - $pin_clearance}]
+  set high [expr {$center + 1.5 * $cross_strap_width + $cross_strap_spacing + $pin_clearance}]
+  foreach edge {left right} {
+    lappend excluded -exclude [format %s:%.3f-%.3f $edge $low $high]
+  }
+}
+
+place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 1.0 -min_distance 3 -min_distance_in_tracks {*}$excluded

@@ -66,9 +66,13 @@ set top_strap_pitch 5.952
 set cross_strap_width 0.288
 set cross_strap_spacing 0.096
 set cross_strap_pitch 6.0
+
+# The M7 straps stand 6 um apart, since each stripe draws about 50 mW
+# through the grid over it alone, and at 12 um the drop to the stripes was
+# 3.8% against the top's share of 2%.
 set supply_strap_width 0.544
 set supply_strap_spacing 0.128
-set supply_strap_pitch 12.0
+set supply_strap_pitch 6.0
 
 # placement: the partitions set the outline, so the top's rows are far
 # from full

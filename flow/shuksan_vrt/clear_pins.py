@@ -1,0 +1,52 @@
+import os
+import re
+import sys
+
+import klayout.db as db
+
+source = os.environ["IN"]
+target = os.environ["OUT"]
+clearance = float(os.environ.get("CLEARANCE", "0.1"))
+
+# The partition's abstract grows its wires into obstructions that cover its
+# own pins, so the router's checker takes every wire or via at a pin for a
+# spacing fault against the partition. On the layer of each signal pin the
+# obstruction is cut back to the given clearance around the pin. The
+# partitions' GDS, merged into the top's, holds the real shapes there.
+lef = open(source).read()
+scale = 1000
+
+
+def box(text):
+    left, bottom, right, top = (round(float(value) * scale) for value in text.split())
+    return db.Box(left, bottom, right, top)
+
+
+pins = {}
+for name, body in re.findall(r"^  PIN (\S+)$(.*?)^  END \1$", lef, re.S | re.M):
+    if re.search(r"USE (POWER|GROUND)", body):
+        continue
+    for layer, rects in re.findall(r"LAYER (\S+) ;\s*((?:RECT[^;]*;\s*)+)", body):
+        for rect in re.findall(r"RECT\s+([-\d. ]+);", rects):
+            pins.setdefault(layer, db.Region()).insert(box(rect))
+if not pins:
+    sys.exit(f"{source} has no signal pins")
+
+start = lef.index("\n  OBS\n")
+end = lef.index("\n  END\n", start)
+lines = ["\n  OBS"]
+cut = 0
+for layer, body in re.findall(r"\n    LAYER (\S+) ;\n(.*?)(?=\n    LAYER |\Z)", lef[start:end], re.S):
+    lines.append(f"    LAYER {layer} ;")
+    if layer not in pins:
+        lines.append(body.rstrip("\n"))
+        continue
+    shapes = db.Region([box(rect) for rect in re.findall(r"RECT\s+([-\d. ]+);", body)])
+    kept = shapes - pins[layer].sized(round(clearance * scale))
+    cut += (shapes.merged().area() - kept.merged().area()) / scale**2
+    for piece in kept.merged().decompose_trapezoids_to_region().each():
+        rect = piece.bbox()
+        lines.append(f"     RECT  {rect.left / scale:.3f} {rect.bottom / scale:.3f} "
+                     f"{rect.right / scale:.3f} {rect.top / scale:.3f} ;")
+open(target, "w").write(lef[:start] + "\n".join(lines) + lef[end:])
+print(f"{target}: {cut:.2f} um2 of obstruction cut round the pins of {source}")
