@@ -20,8 +20,8 @@ R1     Static scene: the previous and next field's   serious   The hit flag of t
        flag before the first sets it and wins                  and registered.
        unconditionally, so the result depends on
        arbitration order.
-R2     Rows 130 to 134 wait for markers of source    serious   An end-of-field marker makes every remaining  Bench runs fields and single-field cases
-       rows that do not exist, so the last 600                 row final; rows -1 and 135 of a field have    of workload; message model.
+R2     Rows 130 to 134 wait for markers of source    serious   An end-of-field marker makes every remaining  Bench run fields; message model.
+       rows that do not exist, so the last 600                 row final; rows -1 and 135 of a field have
        beats and out_last never come, and windows              no valid entries.
        mix two fields.
 R3     One phase register for two streams that       serious   Each stream projects with its own field-      Bench run skew.

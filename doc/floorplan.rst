@@ -128,11 +128,13 @@ M1, M2   0.018                0.54    rails of the top's rows
 M5       0.120      0.072    5.952    the top's rows, cut at the partitions
 M6       0.288      0.096    6.0      whole die, joined to the partitions' M5
                                       straps at every crossing
-M7       0.544      0.128    12.0     whole die, the block's supply pins
+M7       0.544      0.128    6.0      whole die, the block's supply pins
 =======  =========  =======  =======  =============================================
 
 The V6 cuts between M6 and M7 stand 0.08 um apart, since the kit's rules
-want 45 nm between them.
+want 45 nm between them. The M7 pitch was halved from 12 um, which took the
+static drop at the top from 3.8% to 2.9% on VDD; the drop still exceeds the
+top's 2% share (see Runs).
 
 Late change
 -----------
@@ -146,9 +148,9 @@ removes them:
   the buffers of the new exit. It stops 0.5 um short of the channel's sides,
   where the rows end in fixed end caps;
 * an M7 routing blockage over the west 30 um of stripe 3 (221.664-251.664 x
-  0-129.636 um), for the wires from stage 2 down to the south edge. It holds
-  468 M7 tracks, of which about 400 remain beside the three pairs of supply
-  straps that cross it, against the 321 wires of the bus. It is made after
+  0-129.636 um), for the wires from stage 2 down to the south edge. About
+  363 M7 tracks remain there beside the supply straps that cross it, against
+  the 321 wires of the bus. It is made after
   the power grid, which would otherwise stop its M7 straps there.
 
 Scan chains

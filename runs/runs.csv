@@ -28,3 +28,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 102,shuksan_vrt,routed with the partitions' pins cleared,73.9,0.0,10.3,0,0,3816.1
 103,shuksan_vrt,routed with the scan and reset constraints,57.3,0.0,14.0,0,0,3984.9
 104,shuksan_vrt,routed with M7 every 6 um and no vias at partition pins,73.3,0.0,11.2,0,0,3948.8
+105,shuksan_vrt,signed off open (crossings ir drc),95.3,0.0,4.5,0,6,3948.8

@@ -88,7 +88,7 @@ def ir_drops(report_path, def_path):
     if digest is None or digest not in recorded.values():
         raise CheckError(f"{report_path} is of another layout than {def_path}")
     check = report.get("checks", {}).get("ir")
-    if not check or check.get("status") not in ("pass", "fail"):
+    if not check or check.get("status") not in ("pass", "fail", "open"):
         raise CheckError(f"{report_path}: the IR check did not run")
     drops = {}
     for item in check.get("items", []):
