@@ -11,20 +11,16 @@ cycle by cycle. ``make model`` builds and runs both outside CI, in
 with 4 threads. The target fails when a verifier reports an error or a
 deadlock, or runs past 300 s, and leaves the trace in ``NAME.log.failed``.
 
-============================  =================================  ==========  =====  ===========================
-Model                         Sources                            States      Time   Result
-============================  =================================  ==========  =====  ===========================
-messages (as committed)       early and empty field starts       5,698       1 s    range check fails
-messages, ``EMPTY_FIELDS``    early field starts, none before    6,169,932   78 s   no error
-false                         the first block of a field
-messages, ``SHORT_FIELDS``    whole fields and longer ones       4,200,090   52 s   no error
-false
-lane                                                             960,000     22 s   no error
-============================  =================================  ==========  =====  ===========================
+===========================  =================================  ==========  =====  ========
+Model                        Sources                            States      Time   Result
+===========================  =================================  ==========  =====  ========
+messages                     early and empty field starts       8,108,272   103 s  no error
+lane                                                            960,000     22 s   no error
+===========================  =================================  ==========  =====  ========
 
-The failure as committed is counterexample 1 below. Its state count is that
-of a run with one thread, which searches breadth-first. With 4 threads the
-count up to the failure varies from run to run.
+The message model also runs with ``EMPTY_FIELDS`` false (no field start
+directly behind another) and with ``SHORT_FIELDS`` false (whole fields and
+longer ones only); both pass. State counts are those of runs with 4 threads.
 
 Message model
 -------------
@@ -194,26 +190,25 @@ and the Specification (sections Update lane and Readout) leave open.
 Counterexamples
 ---------------
 
-1. Two field starts in a row (``messages.m`` as committed, found by the range
-   check, not resolved). After the resynchronization both streams run field
-   0, rows 0 to 11. The previous-field stream closes field 0 with a field
-   start (``F = 11``) and at once takes another, which opens field 1 at row
-   12 and closes it with no block (``F = 23``). Stripe 0 still needs row 1,
-   and ``F`` is 22 rows ahead of it, outside the range of the compare. With
-   the range check removed, the same stream also closes an empty field 2 and
-   opens field 3 at row 36. The row-start stall reads ``36 + 1 - (-1)`` as 2
-   modulo 18 and lets it start, and its request is written into band row 0,
-   which still holds row 0 of field 0 (data check). In the design the stream
-   that closes a field at ``B`` and then an empty field sets ``F = B + 269``,
-   which is ``B + 13`` modulo 256, so the readout stops at row ``B + 13``. The
-   next field's rows ``B + 270`` and on are ``B + 14`` and on modulo 256, and
-   the row-start stall lets them start once ``rel_row`` reaches ``B + 3``, so
-   their records are merged into unread rows of the first field. Nothing
-   stalls a field start, so a source can run any number of fields ahead. The
-   rules pass when no field is empty (``EMPTY_FIELDS`` false). With empty
-   fields they pass when a field start still closes the open field at once
-   but opens the next field only when that field's first row passes the
-   row-start stall (8,108,272 states, 91 s). No test covers this case yet.
+1. Two field starts in a row (found by the range check). After the
+   resynchronization both streams run field 0, rows 0 to 11. The
+   previous-field stream closes field 0 with a field start (``F = 11``) and
+   at once takes another, which opens field 1 at row 12 and closes it with no
+   block (``F = 23``). Stripe 0 still needs row 1, and ``F`` is 22 rows ahead
+   of it, outside the range of the compare. With the range check removed, the
+   same stream also closes an empty field 2 and opens field 3 at row 36. The
+   row-start stall reads ``36 + 1 - (-1)`` as 2 modulo 18 and lets it start,
+   and its request is written into band row 0, which still holds row 0 of
+   field 0 (data check). In the design the stream that closes a field at
+   ``B`` and then an empty field would set ``F = B + 269``, which is ``B +
+   13`` modulo 256, so the readout would stop at row ``B + 13`` while the
+   next field's records landed in unread rows of the first field. Nothing
+   stalled a field start, so a source could run any number of fields ahead.
+   The specification now opens a field only when its first row passes the
+   row-start stall (Interface, Rows, markers and the band), and the model
+   follows it. The front end's unit bench covers the case (an early close
+   followed by an empty field while the band is held back), and fails on the
+   RTL from before the change.
 2. Early field start under a signed compare of ``F`` (found by the deadlock
    check). Both streams close field 0 after their first source row, so
    ``F = 11`` at every lane. Stripe 0 needs row 1, and ``11 - 1 = 10`` is -8
@@ -226,8 +221,8 @@ Counterexamples
    -2 to 253 in the Interface manual (section Rows, markers and the band).
    With a signed row-start stall the same case instead writes row 12 into
    band row 0, which holds row 0 (ownership check), which is the reason for
-   the unsigned stall. Bench run ``early_close`` covers it, and the top smoke
-   bench closes field 0 after three rows.
+   the unsigned stall. The last episode of bench run ``resync`` closes a field
+   after three rows, and the top smoke bench closes field 0 after three rows.
 3. Edge send rule dropped (found by the data check). Rows 0 to 11 are final
    at both stripes after an early close, and both send their row 0 edges.
    Stripe 0 produces its two beats of row 0, the collector takes the first,

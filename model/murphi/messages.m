@@ -53,6 +53,7 @@ type
     target: Row;
     stripe: Stripe;
     row_end: boolean;
+    opening: boolean;
   end;
 
   Upstream: record
@@ -209,6 +210,7 @@ begin
   front[x].base := 0;
   front[x].pos := 0;
   front[x].final := GHOST - 1;
+  front[x].opening := false;
   undefine upstream[x].number;
 end;
 
@@ -238,7 +240,7 @@ begin
   case HOLD:
     return false;
   else
-    return front[x].pending = NOTHING & !front[x].row_end;
+    return front[x].pending = NOTHING & !front[x].row_end & !front[x].opening;
   end;
 end;
 
@@ -265,6 +267,7 @@ startstate "after core reset"
     undefine front[x].target;
     undefine front[x].stripe;
     front[x].row_end := false;
+    front[x].opening := false;
     for s: Stripe do
       queue[x][s].count := 0;
       undefine queue[x][s].entry;
@@ -372,11 +375,20 @@ ruleset x: Source do
           front[x].pending := MARKER;
         end;
       end;
-      front[x].base := wrap(front[x].base + ROWS);
-      front[x].pos := 0;
+      front[x].opening := true;
     else
       error "field start taken while holding";
     end;
+  end;
+
+  rule "open field"
+    front[x].mode = RUN & front[x].opening & front[x].pending = NOTHING
+    & band_free(wrap(front[x].base + ROWS))
+  ==>
+  begin
+    front[x].opening := false;
+    front[x].base := wrap(front[x].base + ROWS);
+    front[x].pos := 0;
   end;
 
   rule "row end"
@@ -586,7 +598,7 @@ begin
     return collector.row = 0 & collector.pair = 0 & collector.turn = 0;
   end;
   for x: Source do
-    if front[x].mode != RUN | front[x].pos != ROWS
+    if front[x].mode != RUN | front[x].pos != ROWS | front[x].opening
        | front[x].pending != NOTHING | front[x].row_end then
       return false;
     end;
