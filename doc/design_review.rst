@@ -67,10 +67,10 @@ S3     A lane that advances only when all its        serious   req, upd and rd a
        requests are taken cannot run at one block              receiver buffers 4 entries, which covers the  field.
        per cycle through registered partition ports            registered round trip, and an empty buffer
        (three cycles a block).                                 adds no cycle.
-S4     The late change's output budgets leave less   see fix   Port budgets count from the mean clock        Base timing report of the out and rr_out
-       time from the clock port than the base's,               arrival at the port registers, as sign-off    paths against 470 ps and 625 ps (Runs).
-       and the clock trees are frozen.                         measures them, so insertion delay is not
-                                                               charged to them. The flop-to-pin delay of
-                                                               both buses in the base must still fit the
-                                                               late budgets, and is checked on the base.
+S4     The late change's output budgets leave less   see fix   Port budgets count from the mean clock        Routed base top at SS: out paths 326 ps
+       time from the clock port than the base's,               arrival at the port registers, as sign-off    from the output registers and 418 ps from
+       and the clock trees are frozen.                         measures them, so insertion delay is not      the port-enable flop, against 443 ps;
+                                                               charged to them. The flop-to-pin delay of     rr_out from stage 2 estimated at 420 to
+                                                               both buses in the base must still fit the     490 ps to the south edge, against 590 ps
+                                                               late budgets, and is checked on the base.     (Runs).
 =====  ============================================  ========  ============================================  ========================================

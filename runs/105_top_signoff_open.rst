@@ -55,3 +55,14 @@ through the test-mode bypass to ``u_core_reset.rst_part``, because the flat
 port reference is the mean arrival over every level's registers; the SLVT
 share is 0.6%; the drops of the levels added are 3.28% on VDD and 3.63% on
 VSS against 3%.
+
+The late change's budgets were read off the same routed top at SS. From the
+collector's output registers to the ``out_*`` pins the longest path takes
+326 ps, and from the port-enable flop that masks ``out_valid`` 418 ps,
+against 943 - 30 - 470 = 443 ps. From read-return stage 2 to today's east
+pins the longest path takes 317 ps. Stage 2 stands at x 213 to 218 um, inside
+the eastern third, and the route down to the south edge over the reserved M7
+tracks is about 135 um; at the measured 2.6 to 3.1 ps/um and about 70 ps from
+clock to output that gives an estimate of 420 to 490 ps against 1250 - 35 -
+625 = 590 ps. The second figure is an estimate from distance; the change
+itself has not been made.
