@@ -272,21 +272,21 @@ The top runs the same stages, with the partitions as hard blocks described
 by their views. A stage script in ``flow/shuksan_vrt/`` of the same name
 takes the place of the generic one:
 
-==================  ==========================================================
-Script              What differs at the top
-==================  ==========================================================
-``pdn.tcl``         M6 and M7 straps over the whole die, joined to the
-                    partitions' M5 straps; V3 and V4 kept out of a band
-                    inside each row of partition pins
-``scan_stitch.tcl`` three chains on ``clk`` and one on ``fab_clk``, on
-                    ``scan_in[23:20]``
-``clock_tree.tcl``  the partitions' clock pins stay on the tree, with the
-                    insertion delay that their Liberty views give; the
-                    router's crosstalk cures are turned off by a hook
-``fill.tcl``        the late change's channel blockage is made soft, so that
-                    its rows take fillers and nothing else
-``gds.py``          merges both partitions' GDS into the top's
-==================  ==========================================================
+=====================  ==========================================================
+Script                 What differs at the top
+=====================  ==========================================================
+``pdn.tcl``            M6 and M7 straps over the whole die, joined to the
+                       partitions' M5 straps; V3 and V4 kept out of a band
+                       inside each row of partition pins
+``scan_stitch.tcl``    three chains on ``clk`` and one on ``fab_clk``, on
+                       ``scan_in[23:20]``
+``clock_tree.tcl``     the partitions' clock pins stay on the tree, with the
+                       insertion delay that their Liberty views give; the
+                       router's crosstalk cures are turned off by a hook
+``fill.tcl``           the late change's channel blockage is made soft, so that
+                       its rows take fillers and nothing else
+``gds.py``             merges both partitions' GDS into the top's
+=====================  ==========================================================
 
 The partition abstracts cover their own pins with obstructions, so
 ``clear_pins.py`` writes copies of the LEF views into
