@@ -49,6 +49,7 @@ foreach box $env(BLACKBOXES) {
   read_rtl -blackbox $box
 }
 read_rtl -top $top {*}$env(RTL_FILES)
+set speed_grade [expr {[info exists env(GRADE)] && $env(GRADE) ne "" ? $env(GRADE) : "base"}]
 read_sdc -read_dir /opt/signoff $env(SDC)
 
 # The inner stages guide the equivalence check of the layout's netlist.
