@@ -3,7 +3,13 @@ SHELL := /bin/bash
 .SECONDEXPANSION:
 .DEFAULT_GOAL := all
 
-BUILD ?= build
+# Speed grades. The base closes at 1.06 GHz in build/. GRADE=1150 builds
+# the 1.15 GHz grade from the same sources in a folder of its own, and the
+# flow and the constraints read the grade from the environment.
+GRADES := 1150
+GRADE ?=
+export GRADE
+BUILD ?= build$(if $(GRADE),/$(GRADE))
 
 include tools/tools.mk
 -include model/murphi/model.mk
@@ -72,7 +78,7 @@ level_files = flow/scripts/platform.tcl $(PNR_HOOKS) $(wildcard flow/$(1)/*.tcl 
 # .sum file is rewritten only then, so its date alone drives make.
 define checksum
 @mkdir -p $(@D)
-@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(1); } > $@.new
+@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(1) 'grade $(GRADE)'; } > $@.new
 @if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
 endef
 
@@ -200,8 +206,24 @@ ci: $(BUILD)/$(CI_LEVEL)/equiv/passed
 # make it pass. SIGNOFF_ARGS=--release applies the release bars.
 SIGNOFF_FIRST += vrt_stripe vrt_proj
 SIGNOFF_THEN += shuksan_vrt
-SIGNOFF_LAYOUTS += $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(final_DB).gds) \
+LAYOUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(final_DB).gds) \
   $(foreach level,$(PARTITIONS),$(VIEWS)/$(level).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(level)_$(corner).lib))
+SIGNOFF_LAYOUTS += $(LAYOUTS)
+.PHONY: layouts
+layouts: $(LAYOUTS)
+
+# each grade's levels, views and own checks, made in its own folder
+ifeq ($(GRADE),)
+SIGNOFF_FIRST += $(foreach grade,$(GRADES),vrt_stripe_$(grade) vrt_proj_$(grade))
+SIGNOFF_THEN += $(foreach grade,$(GRADES),shuksan_vrt_$(grade))
+SIGNOFF_LAYOUTS += $(addprefix layouts-,$(GRADES))
+SIGNOFF_OWN_CHECKS += $(addprefix owncheck-,$(GRADES))
+.PHONY: $(addprefix layouts-,$(GRADES)) $(addprefix owncheck-,$(GRADES))
+layouts-%:
+	$(MAKE) --no-print-directory GRADE=$* BUILD=$(BUILD)/$* layouts
+owncheck-%:
+	$(MAKE) --no-print-directory GRADE=$* BUILD=$(BUILD)/$* owncheck
+endif
 SIGNOFF_OWN_CHECKS += owncheck fourstate
 SIGNOFF_JOBS ?= 7
 SIGNOFF_ARGS ?=

@@ -1,4 +1,9 @@
-set clk_period 943
+# The base runs the core clock at 943 ps. A run of the 1.15 GHz grade sets
+# speed_grade to 1150 before this file is read.
+if {![info exists speed_grade]} {
+  set speed_grade base
+}
+set clk_period [dict get {base 943 1150 869.6} $speed_grade]
 set fab_period 1250
 
 # core and fabric clocks
@@ -50,17 +55,12 @@ set_output_delay {*}$fabric_outside -max 500 [get_ports rr_out_*]
 set_output_delay {*}$fabric_outside -min 0 [get_ports rr_out_*]
 
 # The reset pins are asserted asynchronously and released through a
-# synchronizer. A bound of one period keeps them timed into its first stage.
+# synchronizer each. A bound of one period of their own clock keeps them
+# timed into its first stage, and a pin that a synchronizer samples has no
+# hold to keep.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-
-# A pin that a synchronizer samples has no hold to keep.
-set_false_path -hold -from [get_ports rst_n]
-
-# The same holds for the fabric reset, in its own clock's period.
 set_max_delay $fab_period -ignore_clock_latency -from [get_ports fab_rst_n]
-
-# A pin that a synchronizer samples has no hold to keep.
-set_false_path -hold -from [get_ports fab_rst_n]
+set_false_path -hold -from [get_ports {rst_n fab_rst_n}]
 
 # Test. The scan controls are constant in each mode and get no delay, as
 # they reach the registers of both clocks. The scan pins stand on the north
@@ -81,12 +81,9 @@ set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[23]}]
 set_output_delay {*}$fabric_outside -max 500 [get_ports {scan_out[23]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[23]}]
 
-# The chains move only in shift mode, which has its own constraints. Hold
-# stays timed, so that the layout pads the first and last flop of each
-# chain for that mode.
+# The chains move only in shift mode, which has its own constraints, so
+# setup into the first flop and out of the last is cut here. Hold stays
+# timed, so that the layout pads the first and last flop of each chain for
+# that mode.
 set_false_path -setup -from [get_ports scan_in*]
-
-# The chains move only in shift mode, which has its own constraints. Hold
-# stays timed, so that the layout pads the first and last flop of each
-# chain for that mode.
 set_false_path -setup -to [get_ports scan_out*]

@@ -1,4 +1,10 @@
-set clk_period 943
+# The base runs the core clock at 943 ps. A run of the 1.15 GHz grade sets
+# speed_grade to 1150 before this file is read. The partition keeps its
+# share of a path between levels in both, and the top's share shrinks.
+if {![info exists speed_grade]} {
+  set speed_grade base
+}
+set clk_period [dict get {base 943 1150 869.6} $speed_grade]
 set port_budget 250
 set port_delay [expr {$clk_period - 30 - $port_budget}]
 set source_delay 520
@@ -51,9 +57,8 @@ set_input_delay {*}$outside -min 0 [get_ports rel_row*]
 set_input_delay {*}$outside 0 [get_ports {scan_en test_mode scan_in*}]
 set_output_delay {*}$outside 0 [get_ports scan_out*]
 
-# The chains move only in shift mode, which has its own constraints. Hold
-# stays timed, since the first flop of each chain still captures scan_in.
+# The chains move only in shift mode, which has its own constraints, so
+# setup into the first flop and out of the last is cut here. Hold stays
+# timed, since the first flop of each chain still captures scan_in.
 set_false_path -setup -from [get_ports scan_in*]
-
-# The chains move only in shift mode, which has its own constraints.
 set_false_path -setup -to [get_ports scan_out*]

@@ -1,4 +1,10 @@
-set clk_period 943
+# The base runs the core clock at 943 ps. A run of the 1.15 GHz grade sets
+# speed_grade to 1150 before this file is read. The partition keeps its
+# share of a path between levels in both, and the top's share shrinks.
+if {![info exists speed_grade]} {
+  set speed_grade base
+}
+set clk_period [dict get {base 943 1150 869.6} $speed_grade]
 set port_budget 250
 set port_delay [expr {$clk_period - 30 - $port_budget}]
 
@@ -67,9 +73,8 @@ set_max_delay $clk_period -ignore_clock_latency -from $static_inputs
 # A constant input has no hold to keep.
 set_false_path -hold -from $static_inputs
 
-# The chains move only in shift mode, which has its own constraints. Hold
-# stays timed, since the first flop of each chain still captures scan_in.
+# The chains move only in shift mode, which has its own constraints, so
+# setup into the first flop and out of the last is cut here. Hold stays
+# timed, since the first flop of each chain still captures scan_in.
 set_false_path -setup -from [get_ports scan_in*]
-
-# The chains move only in shift mode, which has its own constraints.
 set_false_path -setup -to [get_ports scan_out*]

@@ -28,8 +28,10 @@ Port budgets count from the mean clock arrival at the registers. Each file
 sources ``/opt/signoff/sdc.tcl`` after the clocks, case analysis, drivers
 and loads, and gives its port delays relative to ``[at_mean_arrival CLOCK]``.
 
-``clk`` and ``fab_clk`` are asynchronous, and no signal crosses between
-them, so the top declares them as asynchronous clock groups in both modes.
+``clk`` and ``fab_clk`` are asynchronous, and no path joins the two
+domains in either mode. The top's files therefore declare no clock groups,
+which would only hide such a path if one were added. The crossing check of
+sign-off finds none at the top (run 204).
 
 Top ports
 ---------
@@ -80,6 +82,55 @@ Ports                                  Delay   Reason
 ``src_*`` of ``vrt_proj``              520     the top's 420 ps and 100 ps
                                                of wire from the north pins
 =====================================  ======  =============================
+
+The 1.15 GHz grade
+------------------
+
+The 1.15 GHz grade of the base runs ``clk`` at 869.6 ps. Margins, derates,
+drivers and loads, the top's port budgets, ``fab_clk`` and the ``shift``
+mode stay as in the base. Both grades read the same files: a run of the
+grade sets the Tcl variable ``speed_grade`` to ``1150`` before a file is
+read, the layout flow from ``GRADE=1150`` and sign-off from the grade's
+configurations, and the period is the only value that follows from it.
+
+A path between partitions then has 869.6 - 30 = 839.6 ps. The partitions
+keep their 250 ps at each pin, and the 73.4 ps come out of the top's share.
+
+=====================================  ======  ======
+Share, ps                              Base    Grade
+=====================================  ======  ======
+driving partition, clock to pin        250     250
+top (wires, repeaters, its own logic)  413     339.6
+receiving partition, pin to flop       250     250
+=====================================  ======  ======
+
+A partition of the grade therefore sees each input arrive 589.6 ps after the
+clock and delivers each output 589.6 ps before the next edge. Where the top
+itself drives or captures the path, it has 589.6 ps. ``src_*`` of
+``vrt_proj`` stay at 520 ps, which leaves the front end 319.6 ps.
+
+The shares come from the grade's trial (run 400), which took the base's RTL,
+floorplans and scripts to the routed layout at 869.6 ps with an even cut of
+every share to 230 ps. Its flat timing gave these worst paths through the
+partitions' pins at SS, with the time that each level holds of the data
+path:
+
+=======================================  ======  =======  =====  =======
+Pins                                     Slack   Driver   Top    Receiver
+=======================================  ======  =======  =====  =======
+requests, front end to crossbar          +103.2  156      422    top
+readout, stripes to collector            +99.9   163      490    top
+updates, crossbar to stripes             +294.6  top      276    166
+edge exchange, stripe to stripe          +452.3  147      0      147
+source streams, pins to front end        +132.6  pin      493    134
+source ready, front end to pins          +50.1   264      67     pin
+=======================================  ======  =======  =====  =======
+
+Every path that the top carries between levels kept 99.9 ps or more, so the
+top's share can give up the period's 73.4 ps. The partitions could not: in
+the stripe's own timing its update inputs used 219 ps of the 230, since
+each carries two hold buffers, and hold at FF was left at +4.4 ps. Their
+shares therefore stay at 250 ps.
 
 Static and test inputs
 ----------------------

@@ -1,11 +1,15 @@
 # usage: MODE=func|shift scripts/flat_timing.tcl, run in the router
 # FLAT_NETLIST_LEVEL, FLAT_SPEF_LEVEL and FLAT_SPEF_INSTANCE take the place
 # of a level's or an instance's final netlist and SPEF, and FLAT_SDC_DIR
-# that of constraints/ for the top's own constraints.
+# that of constraints/ for the top's own constraints. FLAT_STAGE names an
+# earlier stage of every level, whose netlists and wire estimates
+# (STAGE.spef) are read instead, with ideal clocks and no skew figure.
 set platform $::env(PLATFORM_DIR)
 set mode $::env(MODE)
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set out [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "$build/owncheck/flat_timing"}]
+set stage [expr {[info exists ::env(FLAT_STAGE)] ? $::env(FLAT_STAGE) : "6_final"}]
+set speed_grade [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? $::env(GRADE) : "base"}]
 set top shuksan_vrt
 set partitions {vrt_stripe vrt_proj}
 set skew_limit 100.0
@@ -20,7 +24,8 @@ proc fail {message} {
 proc level_file {level kind} {
   set name FLAT_[string toupper $kind]_$level
   set extension [dict get {netlist v spef spef} $kind]
-  set file [expr {[info exists ::env($name)] ? $::env($name) : "$::build/$level/6_final.$extension"}]
+  set base [expr {$kind eq "spef" && $::stage ne "6_final" ? "$::stage\_ss" : $::stage}]
+  set file [expr {[info exists ::env($name)] ? $::env($name) : "$::build/$level/$base.$extension"}]
   if {![file exists $file]} {
     fail "no $kind for $level ($file)"
   }
@@ -94,12 +99,15 @@ if {[catch {
 }
 
 # The constraints are the top's own. Port budgets count from the mean
-# clock arrival, so the tree counts as built before they are read.
-set ::clock_tree_built 1
+# clock arrival, so the tree counts as built before they are read, once
+# it is.
+set ::clock_tree_built [expr {$stage eq "6_final"}]
 if {[catch {
   set sdc_dir [expr {[info exists ::env(FLAT_SDC_DIR)] ? $::env(FLAT_SDC_DIR) : "constraints"}]
   read_sdc $sdc_dir/${top}_$mode.sdc
-  set_propagated_clock [all_clocks]
+  if {$stage eq "6_final"} {
+    set_propagated_clock [all_clocks]
+  }
 } message]} {
   fail "constraints not read: $message"
 }
@@ -149,10 +157,82 @@ foreach side {max min} corner {ss ff} {
 }
 report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded > $out/${mode}_setup_ss.rpt
 report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded > $out/${mode}_hold_ff.rpt
+report_checks -path_delay max -corner ss -group_path_count 5000 -endpoint_path_count 1 -format summary > $out/${mode}_setup_ss_endpoints.rpt
+
+# Paths across the partitions' ports, worst at SS for each group, with the
+# time spent in each level: the launch clock's arrival, then each stretch of
+# the data path by the level that holds it, then the capture clock's.
+proc path_levels {text} {
+  set points {}
+  foreach section {source_clock_path source_path target_clock_path} {
+    if {![regexp "\"$section\": \\\[(.*?)\n  \\\]" $text -> body]} {
+      if {$section eq "target_clock_path" && [regexp {"endpoint": "[^/"]+"} $text]} {
+        set body {}
+      } else {
+        fail "no $section in the path report"
+      }
+    }
+    set list {}
+    foreach {- pin arrival} [regexp -all -inline {"pin": "([^"]+)",[^\}]*?"arrival": ([-0-9.e+]+)} $body] {
+      lappend list $pin [expr {$arrival * 1e12}]
+    }
+    dict set points $section $list
+  }
+  regexp {"slack": ([-0-9.e+]+)} $text -> slack
+  set launch [lindex [dict get $points source_clock_path] end]
+  set capture [lindex [concat - [dict get $points target_clock_path]] end]
+  set stretches {}
+  set owner ""
+  set start $launch
+  set last $launch
+  foreach {pin arrival} [dict get $points source_path] {
+    set level [expr {[regexp {^(u_stripe\d|u_proj)/} $pin -> instance] ? $instance : "top"}]
+    if {$owner ne "" && $level ne $owner} {
+      lappend stretches [format "%s %.0f" $owner [expr {$last - $start}]]
+      set start $last
+    }
+    set owner $level
+    set last $arrival
+  }
+  lappend stretches [format "%s %.0f" $owner [expr {$last - $start}]]
+  set capture [expr {$capture eq "-" ? "at the pin" : [format %.0f $capture]}]
+  return [format "%+7.1f  launch %.0f, %s, capture %s" [expr {$slack * 1e12}] $launch [join $stretches {, }] $capture]
+}
+
+if {$stage eq "6_final" && $mode eq "func"} {
+  set groups {
+    "requests, front end to crossbar" {u_proj/req_valid* u_proj/req_mark* u_proj/req_stripe* u_proj/req_col* u_proj/req_row* u_proj/req_rec*}
+    "request credits, crossbar to front end" {u_proj/req_credit*}
+    "updates, crossbar to stripes" {u_stripe*/upd_*_valid u_stripe*/upd_*_mark u_stripe*/upd_*_col* u_stripe*/upd_*_row* u_stripe*/upd_*_rec*}
+    "update credits, stripes to crossbar" {u_stripe*/upd_*_credit}
+    "readout, stripes to collector" {u_stripe*/rd_valid u_stripe*/rd_last u_stripe*/rd_data*}
+    "readout credits, collector to stripes" {u_stripe*/rd_credit}
+    "edge exchange, stripe to stripe" {u_stripe*/edge_*_in_*}
+    "released rows, stripes to top" {u_stripe*/rel_row*}
+    "released row, top to front end" {u_proj/rel_row*}
+    "source streams, pins to front end" {u_proj/src_*_valid u_proj/src_*_cfg u_proj/src_*_data*}
+    "source ready, front end to pins" {u_proj/src_*_ready}
+    "resets, top to partitions" {u_proj/rst u_stripe*/rst}
+  }
+  set ports [open $out/${mode}_ports.rpt w]
+  puts $ports "worst setup at SS through each group of partition pins, ps"
+  foreach {title pins} $groups {
+    with_output_to_variable text {
+      report_checks -through [get_pins $pins] -path_delay max -corner ss -group_path_count 1 -format json
+    }
+    puts $ports [format "%-40s %s" $title [path_levels $text]]
+  }
+  close $ports
+}
 
 # Skew is the spread of the core clock's arrival over the registers of
 # every level, midway between early and late, at each corner. Clock gates
 # and memories are left out.
+if {$stage ne "6_final"} {
+  puts [format "flat timing %s at %s, ideal clocks: setup SS %+.1f ps, hold FF %+.1f ps (between registers %+.1f, %+.1f)" \
+    $mode $stage $setup $hold {*}$inner]
+  exit 0
+}
 set registers {}
 foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]

@@ -2,6 +2,9 @@ set platform $::env(PLATFORM_DIR)
 set level $::env(LEVEL)
 set top $::env(TOP)
 set build_dir $::env(BUILD_DIR)
+
+# speed grade, which the constraints and settings read: base, or 1150
+set speed_grade [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? $::env(GRADE) : "base"}]
 set macros [expr {[info exists ::env(MACROS)] ? $::env(MACROS) : {}}]
 
 # libraries and cells

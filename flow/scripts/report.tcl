@@ -1,6 +1,7 @@
 source flow/scripts/platform.tcl
 load_stage
 load_constraints
-estimate_parasitics -placement
+# the wire estimates are kept for timing across the levels at placement
+estimate_parasitics -placement -spef_file [file rootname $::env(IN_DB)].spef
 
 write_report $::env(OUT_REPORT)
