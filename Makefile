@@ -223,6 +223,12 @@ layouts-%:
 	$(MAKE) --no-print-directory GRADE=$* BUILD=$(BUILD)/$* layouts
 owncheck-%:
 	$(MAKE) --no-print-directory GRADE=$* BUILD=$(BUILD)/$* owncheck
+
+# a grade's hand-off views go to $(BUILD)/handoff/GRADE/base
+.PHONY: $(addprefix handoff-,$(GRADES))
+handoff: $(addprefix handoff-,$(GRADES))
+$(addprefix handoff-,$(GRADES)): handoff-%:
+	$(MAKE) --no-print-directory GRADE=$* BUILD=$(BUILD)/$* HANDOFF=$(BUILD)/handoff/$* handoff-base
 endif
 SIGNOFF_OWN_CHECKS += owncheck fourstate
 SIGNOFF_JOBS ?= 7

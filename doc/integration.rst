@@ -148,6 +148,31 @@ on top of the block's figures. The specification's limit of 3% static drop per r
 between the levels, whose drops add: 2.4% for the top and 0.6% for each
 partition.
 
+The 1.15 GHz grade
+------------------
+
+The 1.15 GHz grade is a second implementation of the base revision for the
+SoC's faster speed grade, with ``clk`` at 869.6 ps. It is built from the same
+RTL, and its outline, partition outlines, macro places, pins and supply grid
+are those of the base, so it drops into the same floorplan. What differs is
+the placement, the clock trees, the repair and sizing inside every level, and
+so the netlists, the layouts and the timing views.
+
+For the SoC, the grade's views differ from the base's views as follows.
+
+================================  ==========================================
+Item                              Grade
+================================  ==========================================
+``clk`` in ``func``               869.6 ps
+``rst_n``                         bounded by one ``clk`` period, 869.6 ps
+port budgets, pins, ``fab_clk``,  as in the base
+``shift`` mode, supplies
+Liberty views                     the grade's clock insertion delays and arcs
+GDS, netlists, SPEF               the grade's own layouts
+================================  ==========================================
+
+The late change is not built on the grade.
+
 Test
 ----
 
@@ -161,8 +186,9 @@ Views
 -----
 
 ``make handoff`` writes the views of both revisions, for every level, into
-``build/handoff/REVISION/LEVEL/``. ``make handoff-base`` and ``make
-handoff-eco`` write one revision. The views come from the routed databases
+``build/handoff/REVISION/LEVEL/``, and those of the 1.15 GHz grade into
+``build/handoff/1150/base/LEVEL/``. ``make handoff-base``, ``make
+handoff-eco`` and ``make handoff-1150`` write one of them. The views come from the routed databases
 as they stand, and make lays out nothing for them.
 
 ================  ==========================================  ===================================================

@@ -31,7 +31,7 @@ flat-timing:
 # utilization, SLVT share and the IR drop of the levels added
 targets:
 	@mkdir -p $(OWNCHECK)
-	@PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/targets.py --build $(BUILD) | tee $(OWNCHECK)/targets.log; \
+	@PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/targets.py --build $(BUILD) $(if $(GRADE),--grade $(GRADE)) | tee $(OWNCHECK)/targets.log; \
 	exit $${PIPESTATUS[0]}
 
 owncheck:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: scripts/targets.py [--build DIR] [--def LEVEL=FILE] [--report LEVEL=FILE]
+# usage: scripts/targets.py [--build DIR] [--grade GRADE] [--def LEVEL=FILE] [--report LEVEL=FILE]
 
 import argparse
 import hashlib
@@ -107,6 +107,7 @@ def ir_drops(report_path, def_path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
+    parser.add_argument("--grade", default="", help="a speed grade, whose sign-off runs are named LEVEL_GRADE")
     parser.add_argument("--def", dest="defs", action="append", default=[], help="LEVEL=FILE in place of 6_final.def")
     parser.add_argument("--report", action="append", default=[], help="LEVEL=FILE in place of the sign-off report")
     arguments = parser.parse_args()
@@ -169,7 +170,8 @@ def main():
     drops = {}
     for level in LEVELS:
         try:
-            drops[level] = ir_drops(reports.get(level, build / "signoff" / level / "report.json"),
+            run = f"{level}_{arguments.grade}" if arguments.grade else level
+            drops[level] = ir_drops(reports.get(level, Path("build") / "signoff" / run / "report.json"),
                                     defs.get(level, build / level / "6_final.def"))
             print(f"IR drop {level}: " + ", ".join(f"{net} {value:.3f}%" for net, value in sorted(drops[level].items())))
         except (CheckError, OSError, ValueError) as error:

@@ -3,6 +3,7 @@ set level $::env(LEVEL)
 set top $::env(TOP)
 set corners $::env(CORNERS)
 set macros $::env(MACROS)
+set speed_grade [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? $::env(GRADE) : "base"}]
 
 # The level's settings are not read, because the top's settings load its
 # partitions' views at SS and FF, and a Liberty view must be written in a
