@@ -10,6 +10,7 @@ GRADES := 1150
 GRADE ?=
 export GRADE
 BUILD ?= build$(if $(GRADE),/$(GRADE))
+BASE_BUILD ?= build
 
 include tools/tools.mk
 -include model/murphi/model.mk
@@ -219,8 +220,8 @@ SIGNOFF_THEN += $(foreach grade,$(GRADES),shuksan_vrt_$(grade))
 SIGNOFF_LAYOUTS += $(addprefix layouts-,$(GRADES))
 SIGNOFF_OWN_CHECKS += $(addprefix owncheck-,$(GRADES))
 .PHONY: $(addprefix layouts-,$(GRADES)) $(addprefix owncheck-,$(GRADES))
-layouts-%:
-	$(MAKE) --no-print-directory GRADE=$* BUILD=$(BUILD)/$* layouts
+layouts-%: $(BUILD)/shuksan_vrt/$(floorplan_DB).odb
+	$(MAKE) --no-print-directory GRADE=$* BUILD=$(BUILD)/$* BASE_BUILD=$(BUILD) layouts
 owncheck-%:
 	$(MAKE) --no-print-directory GRADE=$* BUILD=$(BUILD)/$* owncheck
 

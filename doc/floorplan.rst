@@ -143,6 +143,13 @@ Pins                                     Edge                                   
 
 The read-return bus crosses the stripes on M6. The top routes on M2 to M7.
 
+The 1.15 GHz grade uses this floorplan unchanged: outline, partition
+outlines and places, macros, regions and grid. The pin placer orders each
+group of pins by the netlist, which differs between the grades, so the
+grade does not place its top pins but copies them, shape for shape, from
+the base's floorplan database (``build/shuksan_vrt/2_1_floorplan.def``).
+The floorplan stage stops if a port of the grade has no pin there.
+
 Power grid
 ----------
 

@@ -10,6 +10,12 @@ options, are listed in ``tools/README.rst``.
 Running
 -------
 
+``GRADE=1150`` on the command line builds the 1.15 GHz grade instead of the
+base, from the same scripts and sources, in ``build/1150/LEVEL/``. The
+stages then read the grade's clock period from the constraints
+(Constraints, The 1.15 GHz grade). ``make signoff`` builds and signs off
+both grades.
+
 ==========================  ==================================================
 Target                      What it builds
 ==========================  ==================================================
@@ -163,8 +169,10 @@ Sign-off
 each configuration in ``signoff/``: the two partitions side by side first,
 since the top takes each partition's power and verdict from the partition's
 own run under ``build/signoff/``, then the top and the late change side by
-side. The project's own checks follow (``make owncheck`` and ``make
-fourstate``). It passes only when every run ends in SIGNOFF PASS and every
+side. The 1.15 GHz grade's partitions run beside the base's, and its top
+beside the base's top. The project's own checks follow (``make owncheck``,
+``make owncheck-1150`` for the grade, and ``make fourstate``, which covers
+both grades, since they share the RTL). It passes only when every run ends in SIGNOFF PASS and every
 own check passes. ``SIGNOFF_ARGS=--release`` applies the release bars, and
 ``SIGNOFF_JOBS`` (default 7) sets the cores of each run.
 

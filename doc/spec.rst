@@ -163,6 +163,9 @@ Clock        Port         Period    Reaches
 ``fab_clk``  ``fab_clk``  1250 ps   the read-return pipeline only
 ===========  ===========  ========  ==========================================
 
+A second implementation of the same RTL, the 1.15 GHz grade, runs ``clk``
+at 869.6 ps. Everything else in this manual holds for it unchanged.
+
 ``clk`` and ``fab_clk`` are asynchronous, and no signal crosses between them.
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper
 ``vrt_clock_gate``, with their test enable on ``scan_en``.

@@ -42,3 +42,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 204,shuksan_vrt,signed off,61.3,0.0,12.3,0,0,3899.8
 300,shuksan_vrt_eco,signed off,32.5,0.0,12.6,0,0,3877.1
 301,all levels,make signoff from a clean checkout with the release bars,12.5,0.0,12.3,0,0,-
+400,vrt_stripe,grade trial routed at 869.6 ps with 230 ps pin shares,10.6,0.0,4.4,0,0,2457.3
+400,vrt_proj,grade trial routed at 869.6 ps with 230 ps pin shares,15.6,0.0,14.3,0,0,1133.4
+400,shuksan_vrt,grade trial routed at 869.6 ps,35.6,0.0,10.7,0,0,3774.8
+401,vrt_stripe,grade routed at 869.6 ps with 250 ps pin shares,13.1,0.0,12.9,0,0,2416.7
+401,vrt_proj,grade routed at 869.6 ps with 250 ps pin shares,17.4,0.0,14.1,0,0,1145.2
+401,shuksan_vrt,grade routed at 869.6 ps,41.8,0.0,15.0,0,0,3822.6

@@ -68,3 +68,9 @@ $(BUILD)/shuksan_vrt/6_final.gds: $(BUILD)/shuksan_vrt/.gds.sum
 	PLATFORM_DIR=$(PLATFORM_DIR) TOP=shuksan_vrt DEF=$(@D)/6_final.def GDS=$@ \
 	PARTITION_LEFS='$(filter %.lef,$(shuksan_vrt_DEPENDS))' PARTITION_GDS='$(SHUKSAN_PARTITION_GDS)' \
 	$(PYTHON_EXE) flow/shuksan_vrt/gds.py > $(@D)/6_final_gds.log 2>&1 || { tail -20 $(@D)/6_final_gds.log; exit 1; }
+
+# A grade takes the top's pins from the base's floorplan.
+ifneq ($(GRADE),)
+export BASE_PIN_DEF := $(BASE_BUILD)/shuksan_vrt/2_1_floorplan.def
+shuksan_vrt_DEPENDS += $(BASE_PIN_DEF)
+endif

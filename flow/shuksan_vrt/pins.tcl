@@ -26,4 +26,41 @@ for {set center [expr {[lindex $core_area 1] + $cross_strap_offset}]} {$center <
   }
 }
 
-place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 1.0 -min_distance 3 -min_distance_in_tracks {*}$excluded
+# The 1.15 GHz grade keeps the base's pins shape for shape, so that it drops
+# into the same floorplan of the SoC. The pin placer follows the netlist,
+# which differs between the grades, so the grade copies the pins of the
+# base's floorplan (BASE_PIN_DEF) instead.
+if {$speed_grade eq "base"} {
+  place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 1.0 -min_distance 3 -min_distance_in_tracks {*}$excluded
+} else {
+  set source [open $::env(BASE_PIN_DEF)]
+  set text [read $source]
+  close $source
+  regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> base_units
+  regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> base_pins
+  set block [ord::get_db_block]
+  if {$base_units != [$block getDefUnits]} {
+    error "$::env(BASE_PIN_DEF) is in $base_units units a micron, the database in [$block getDefUnits]"
+  }
+  set tech [[ord::get_db] getTech]
+  set pattern {- (\S+) \+ NET [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
+  set copied 0
+  foreach {- name layer left bottom right top x y} [regexp -all -inline -- $pattern $base_pins] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "the base's pin $name is no port of the grade"
+    }
+    foreach old [$bterm getBPins] {
+      odb::dbBPin_destroy $old
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]
+    $bpin setPlacementStatus PLACED
+    incr copied
+  }
+  set signal_ports [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
+  if {$copied != $signal_ports} {
+    error "$copied pins copied from the base for $signal_ports signal ports"
+  }
+  puts "pins: $copied copied from the base's floorplan"
+}
