@@ -113,7 +113,7 @@ if {[catch {
 }
 
 # Drivers without parasitics count only where their net has a load; the
-# unused carry outputs of adders have none.
+# unused carry outputs of adders have none, and some have no net at all.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
   fail "parasitic annotation not reported"
@@ -127,9 +127,9 @@ foreach line [split $annotation \n] {
     set pin [get_ports -quiet $name]
   }
   set net [get_nets -quiet -of_objects $pin]
-  if {![llength $pin] || ![llength $net]
-      || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-       + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+  if {![llength $pin] || ([llength $net]
+      && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+       + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0)} {
     incr unannotated
   }
 }
