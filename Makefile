@@ -220,9 +220,9 @@ SIGNOFF_THEN += $(foreach grade,$(GRADES),shuksan_vrt_$(grade))
 SIGNOFF_LAYOUTS += $(addprefix layouts-,$(GRADES))
 SIGNOFF_OWN_CHECKS += $(addprefix owncheck-,$(GRADES))
 .PHONY: $(addprefix layouts-,$(GRADES)) $(addprefix owncheck-,$(GRADES))
-layouts-%: $(BUILD)/shuksan_vrt/$(floorplan_DB).odb
+$(addprefix layouts-,$(GRADES)): layouts-%: $(BUILD)/shuksan_vrt/$(floorplan_DB).odb
 	$(MAKE) --no-print-directory GRADE=$* BUILD=$(BUILD)/$* BASE_BUILD=$(BUILD) layouts
-owncheck-%:
+$(addprefix owncheck-,$(GRADES)): owncheck-%:
 	$(MAKE) --no-print-directory GRADE=$* BUILD=$(BUILD)/$* owncheck
 
 # a grade's hand-off views go to $(BUILD)/handoff/GRADE/base

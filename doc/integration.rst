@@ -155,8 +155,9 @@ The 1.15 GHz grade is a second implementation of the base revision for the
 SoC's faster speed grade, with ``clk`` at 869.6 ps. It is built from the same
 RTL, and its outline, partition outlines, macro places, pins and supply grid
 are those of the base, so it drops into the same floorplan. What differs is
-the placement, the clock trees, the repair and sizing inside every level, and
-so the netlists, the layouts and the timing views.
+the placement, the partitions' pin order, the clock trees, the repair and
+sizing inside every level, and so the netlists, the layouts and the timing
+views.
 
 For the SoC, the grade's views differ from the base's views as follows.
 
@@ -165,8 +166,10 @@ Item                              Grade
 ================================  ==========================================
 ``clk`` in ``func``               869.6 ps
 ``rst_n``                         bounded by one ``clk`` period, 869.6 ps
-port budgets, pins, ``fab_clk``,  as in the base
-``shift`` mode, supplies
+the top's pins, port budgets,     as in the base (the top's pin-order files
+``fab_clk``, ``shift`` mode,      of the two grades are identical)
+supplies
+the partitions' pin order         the grade's own, which only the top sees
 Liberty views                     the grade's clock insertion delays and arcs
 GDS, netlists, SPEF               the grade's own layouts
 ================================  ==========================================

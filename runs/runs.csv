@@ -47,4 +47,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 400,shuksan_vrt,grade trial routed at 869.6 ps,35.6,0.0,10.7,0,0,3774.8
 401,vrt_stripe,grade routed at 869.6 ps with 250 ps pin shares,13.1,0.0,12.9,0,0,2416.7
 401,vrt_proj,grade routed at 869.6 ps with 250 ps pin shares,17.4,0.0,14.1,0,0,1145.2
-401,shuksan_vrt,grade routed at 869.6 ps,41.8,0.0,15.0,0,0,3822.6
+401,shuksan_vrt,grade routed with pins of its own placement (903 moved; not kept),41.8,0.0,15.0,0,0,3822.6
+401,shuksan_vrt,grade routed with the base's pins,88.3,0.0,12.5,0,0,3968.8
+401,vrt_stripe_1150,signed off,15.6,0.0,11.4,0,0,2416.7
+401,vrt_proj_1150,signed off,22.6,0.0,13.8,0,0,1145.2
+401,shuksan_vrt_1150,signed off,91.7,0.0,11.1,0,0,3968.8

@@ -16,6 +16,23 @@ shuksan_vrt,setup_slack_ns,0.061316
 shuksan_vrt,synth_cells,11963
 shuksan_vrt,timed_endpoints,28496
 shuksan_vrt,wire_length_um,409549
+shuksan_vrt_1150,bench_field_cycles,32532
+shuksan_vrt_1150,bench_lanes,2
+shuksan_vrt_1150,cell_area_um2,3968.81
+shuksan_vrt_1150,core_area_um2,50118.4
+shuksan_vrt_1150,die_area_um2,50632.5
+shuksan_vrt_1150,excepted_endpoints,56
+shuksan_vrt_1150,exceptions,11
+shuksan_vrt_1150,field_cycles_two_lanes,32532
+shuksan_vrt_1150,hold_slack_ns,0.01109
+shuksan_vrt_1150,max_delays_ns,12.1196
+shuksan_vrt_1150,outline_aspect,1.99525
+shuksan_vrt_1150,period_ns,0.8696
+shuksan_vrt_1150,power_mw,226.384
+shuksan_vrt_1150,setup_slack_ns,0.091733
+shuksan_vrt_1150,synth_cells,11982
+shuksan_vrt_1150,timed_endpoints,28496
+shuksan_vrt_1150,wire_length_um,439554
 shuksan_vrt_eco,bench_field_cycles,32532
 shuksan_vrt_eco,bench_lanes,2
 shuksan_vrt_eco,cell_area_um2,3877.1
@@ -47,6 +64,20 @@ vrt_proj,setup_slack_ns,0.039914
 vrt_proj,synth_cells,5773
 vrt_proj,timed_endpoints,7008
 vrt_proj,wire_length_um,22152.8
+vrt_proj_1150,bench_field_cycles,32532
+vrt_proj_1150,bench_lanes,2
+vrt_proj_1150,cell_area_um2,1145.23
+vrt_proj_1150,core_area_um2,1567.87
+vrt_proj_1150,die_area_um2,1659.67
+vrt_proj_1150,excepted_endpoints,8
+vrt_proj_1150,exceptions,6
+vrt_proj_1150,hold_slack_ns,0.013808
+vrt_proj_1150,period_ns,0.8696
+vrt_proj_1150,power_mw,4.14979
+vrt_proj_1150,setup_slack_ns,0.022556
+vrt_proj_1150,synth_cells,5805
+vrt_proj_1150,timed_endpoints,7008
+vrt_proj_1150,wire_length_um,22716.3
 vrt_stripe,bench_field_cycles,32532
 vrt_stripe,bench_lanes,2
 vrt_stripe,cell_area_um2,2428.66
@@ -62,3 +93,18 @@ vrt_stripe,setup_slack_ns,0.012545
 vrt_stripe,synth_cells,13203
 vrt_stripe,timed_endpoints,15512
 vrt_stripe,wire_length_um,106467
+vrt_stripe_1150,bench_field_cycles,32532
+vrt_stripe_1150,bench_lanes,2
+vrt_stripe_1150,cell_area_um2,2416.72
+vrt_stripe_1150,core_area_um2,7546.46
+vrt_stripe_1150,die_area_um2,7742.71
+vrt_stripe_1150,excepted_endpoints,4376
+vrt_stripe_1150,exceptions,10
+vrt_stripe_1150,hold_slack_ns,0.011363
+vrt_stripe_1150,max_delays_ns,10.8696
+vrt_stripe_1150,period_ns,0.8696
+vrt_stripe_1150,power_mw,53.1855
+vrt_stripe_1150,setup_slack_ns,0.015578
+vrt_stripe_1150,synth_cells,13247
+vrt_stripe_1150,timed_endpoints,15512
+vrt_stripe_1150,wire_length_um,105599
