@@ -50,6 +50,9 @@ Configuration       Verdict       Setup      Hold      IR VDD / VSS
 ``shuksan_vrt_1150`` SIGNOFF PASS  +91.7 ps   +11.1 ps  1.321 / 1.352%
 ==================  ============  =========  ========  ==============
 
+A second draw of the DRC windows on the grade's top (``--only drc --seed
+2``) passed as well: 103 further windows of 512.
+
 The top's worst setup path runs from ``out_ready`` into the collector, its
 worst output from the front end's ``src_next_ready``. Its levels check read
 the two partitions' runs above on the same GDS::

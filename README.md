@@ -71,8 +71,8 @@ more and the partitions none (see [Constraints](doc/constraints.rst), The
 
 The DRC check of sign-off runs on a sample of the die's windows (103 of
 512 at the top), so the layouts are clean in the windows it drew; a second
-draw (`--only drc --seed 2`) of 103 further windows passed on the base's top
-and on the late change as well, and was not run on the grade.
+draw (`--only drc --seed 2`) of 103 further windows passed on the base's top,
+on the late change and on the grade's top as well.
 Crosstalk is not analysed by sign-off, and it was not repaired at the top,
 whose repairs run with their crosstalk cures turned off (see
 [Flow](doc/flow.rst), The top).
