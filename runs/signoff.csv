@@ -5,7 +5,7 @@ shuksan_vrt,cell_area_um2,3899.76
 shuksan_vrt,core_area_um2,50118.4
 shuksan_vrt,die_area_um2,50632.5
 shuksan_vrt,excepted_endpoints,56
-shuksan_vrt,exceptions,12
+shuksan_vrt,exceptions,11
 shuksan_vrt,field_cycles_two_lanes,32532
 shuksan_vrt,hold_slack_ns,0.012339
 shuksan_vrt,max_delays_ns,12.193
@@ -39,7 +39,7 @@ shuksan_vrt_eco,cell_area_um2,3877.1
 shuksan_vrt_eco,core_area_um2,50118.4
 shuksan_vrt_eco,die_area_um2,50632.5
 shuksan_vrt_eco,excepted_endpoints,56
-shuksan_vrt_eco,exceptions,12
+shuksan_vrt_eco,exceptions,11
 shuksan_vrt_eco,field_cycles_two_lanes,32532
 shuksan_vrt_eco,hold_slack_ns,0.012638
 shuksan_vrt_eco,max_delays_ns,12.193
