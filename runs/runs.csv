@@ -52,3 +52,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 401,vrt_stripe_1150,signed off,15.6,0.0,11.4,0,0,2416.7
 401,vrt_proj_1150,signed off,22.6,0.0,13.8,0,0,1145.2
 401,shuksan_vrt_1150,signed off,91.7,0.0,11.1,0,0,3968.8
+402,all levels of both grades,make signoff from a clean checkout with the release bars,12.5,0.0,11.1,0,0,-

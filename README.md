@@ -17,9 +17,11 @@ and the top. A second implementation of the same RTL and floorplan, the
 The figures below come from the sign-off runs recorded under [runs/](runs/)
 and from the project's own checks. The base's layouts were built from
 commit c9dc946 (runs 200 and 204) and the late change's from commit ea79282
-(run 300); both rebuild byte-identical from commit 7acb2bf, whose constraint
-files differ from theirs only in comments and in reading the grade. The
-1.15 GHz grade's layouts and runs are those of commit 7acb2bf (run 401).
+(run 300); both rebuilt byte-identical from commit 8680587 in a clean
+checkout (run 402), whose constraint files differ from theirs only in
+comments, in one merged exception and in reading the grade. The 1.15 GHz
+grade's layouts and runs are those of commit 7acb2bf (run 401), rebuilt
+byte-identical in run 402.
 All levels use the RTL of commit e80d424. Timing and power through the
 SRAMs rest on their typical-only views and the specification's macro power,
 so those figures are estimates.
@@ -89,6 +91,27 @@ to `build/handoff/`, and those of the 1.15 GHz grade to
 `build/handoff/1150/base/` (GDS, LEF, Liberty at SS, TT and FF, netlist,
 SPEF for each corner, SDC of each mode, pin order); see the
 [Integration notes](doc/integration.rst).
+
+## Release 1.1
+
+Release 1.1 is the commit that records this section. It adds the 1.15 GHz
+grade to release 1.0, whose base and late change stay as they were, built
+byte-identical from the same commit. Its build and sign-off are those of
+commit 8680587, from which later commits differ in documents alone: `make
+signoff THREADS=8 SIGNOFF_ARGS=--release` in a clean checkout gave SIGNOFF
+PASS under the release bars for `vrt_stripe`, `vrt_proj`, `shuksan_vrt`,
+`shuksan_vrt_eco`, `vrt_stripe_1150`, `vrt_proj_1150` and
+`shuksan_vrt_1150`, and every own check of both grades passed (run 402).
+The first call, at commit 4ac0c76, failed only the record check of the
+base's top and the late change, whose exception count had dropped from 12
+to 11 when the reset pins' hold became one command; the figure was
+recorded again and the same checkout passed. CI (`.ci/run` in a fresh
+clone, empty `HOME`) passed 9 of 9 steps in 9 minutes at commit 7acb2bf.
+Nothing is open in `signoff/pending`. Left as estimates or unchecked, in
+both grades: timing and power through the memories (typical-only views),
+DRC outside the sampled windows, crosstalk, the drop that a real M8 grid
+adds between its crossings with the M7 straps, and the mutants that the
+locked testbench leaves alive.
 
 ## Release 1.0
 
