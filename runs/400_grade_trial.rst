@@ -8,6 +8,10 @@ placement at every level, then on to the routed layout. The top was placed
 on the partitions' placed views (``SHUKSAN_VIEW_STAGE=3_4_detail_place``)
 and routed on their routed views.
 
+The flat timing at placement linked every level's placed netlist with the
+wire estimates that the placement report writes, with ideal clocks
+(``scripts/flat_timing.tcl`` with ``FLAT_STAGE=3_4_detail_place``).
+
 Placement, ideal clocks, SS:
 
 =============  ===========  ==========  ===============
