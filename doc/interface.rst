@@ -40,8 +40,8 @@ Configuration words
 -------------------
 
 A word with ``src_*_cfg`` at 1 is a configuration word. Bits 63:60 hold its
-opcode. Opcode 1 is the field start. Every other opcode is taken and
-ignored.
+opcode. Opcode 1 is the field start. In revision B opcode 2 is the floor
+word (see Vector floor). Every other opcode is taken and ignored.
 
 =======  =============  ===================================================
 Bits     Field          Meaning
@@ -50,6 +50,16 @@ Bits     Field          Meaning
 11:8     field number   counts fields modulo 16, the same on both streams
 5:0      ``k``          interpolation phase, the field lies at ``k/64``
 =======  =============  ===================================================
+
+=======  =============  ===================================================
+Bits     Field          Meaning (floor word, opcode 2, revision B)
+=======  =============  ===================================================
+63:60    opcode         2
+15:8     ``floor_bg``   background floor
+7:0      ``floor_fg``   foreground floor
+=======  =============  ===================================================
+
+The other bits of a configuration word are ignored.
 
 Top-level ports
 ---------------
@@ -99,7 +109,8 @@ and discarded until the next field-start word. Either way a closed field is
 completed and output whole.
 
 After a core reset each stream takes and discards every word until it takes
-a field-start word. It then holds its ready low until the other stream has
+a field-start word. In revision B a floor word taken there still sets the
+stream's floors (see Vector floor). It then holds its ready low until the other stream has
 also taken one. If the two field numbers are equal, both streams run. If they
 differ, the stream with the older number takes and discards words again
 until it takes its next field-start word, while the other stream keeps its
@@ -129,6 +140,65 @@ each layer's target block is
 All arithmetic is exact on integers. A target outside columns 0 to 239 or
 rows 0 to 134 is dropped. Otherwise the record, with ``src`` set, is offered
 to the target block.
+
+Vector floor
+------------
+
+Revision B drops unreliable records before projection, so that a block
+reached only by them is filled from its neighbours like any other empty
+block. Revision A ignores opcode 2, so a source that sent opcode 2 words to
+revision A sets floors in revision B. With every floor at 0 the two
+revisions give the same output.
+
+Each stream has a pending floor and a field floor for each layer. A floor
+word sets the pending floors of its stream when the stream takes it, in the
+stream's word order, whatever the stream is doing: running, discarding
+after a core reset, discarding again after a field-number mismatch, or
+discarding blocks past the 32,400th. Each field-start word that a stream
+takes copies its pending floors into the field floors of the field that it
+opens. The blocks of a field are therefore projected with the floors of the
+last floor word ahead of that field's start word on its stream, or 0 if
+there is none since the core reset ended.
+
+A record whose ``conf`` is below its layer's field floor is not offered. It
+is dropped as a target outside the field is dropped, and it counts for
+nothing in the output, neither as a stored record nor as a valid neighbour.
+A record whose ``conf`` equals its floor is offered. Markers are never
+dropped. A floor word takes one cycle of its stream, as an ignored
+configuration word does, and changes no latency.
+
+The core reset sets every floor of both streams, pending and field, to 0.
+The fabric reset leaves them.
+
+===============================================  ============================
+Case                                             Outcome
+===============================================  ============================
+Floor word in mid-field                          Acts from the stream's next
+                                                 field.
+Floor word after a field-start word that still   Acts from the field after
+waits in the stream's buffer behind a stalled    the one that the waiting
+lane                                             word opens.
+Two floor words ahead of one field-start word    The last one sets the floors.
+Floor word between a core reset and the first    Sets the floors of the first
+field-start word, including one taken in the     field.
+first cycle that the stream accepts a word
+Floor word taken while the stream discards       Sets the floors of the
+after a field-number mismatch                    first field that the stream
+                                                 opens after it, unless a
+                                                 later floor word comes
+                                                 first.
+Core reset with floors set                       Floors return to 0; a floor
+                                                 word taken before the reset
+                                                 is lost.
+Fabric reset with floors set                     Floors stay.
+The two streams at different fields with         Each record is judged by the
+different floors                                 field floors of its own
+                                                 stream and field.
+===============================================  ============================
+
+Whether a record is offered depends only on its own stream and field, so
+the final content of a block still does not depend on how the streams
+interleave.
 
 Priority
 --------
@@ -173,8 +243,9 @@ lane spends one cycle on each marker, and a stream of a whole field sends 131
 of them (130 row markers, for the rows whose end raises ``F``, and one at the
 field's end). With both streams and the output never stalling, a field
 therefore takes exactly 32,532 cycles in steady state: its field-start word,
-32,400 blocks and 131 marker cycles. At one lane the two streams share the
-lane and a field takes about twice as long.
+32,400 blocks and 131 marker cycles. Every other configuration word, a floor
+word of revision B included, adds one cycle of its stream. At one lane the
+two streams share the lane and a field takes about twice as long.
 
 Read return
 -----------
