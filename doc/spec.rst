@@ -255,7 +255,7 @@ reach a size.
 =============  =====================  ==================  ==================
 Level          Synthesized cells      Placed and routed   Planned size
 =============  =====================  ==================  ==================
-front end      5,778 (2 lanes),       6,967               6,000
+front end      5,778 (2 lanes),       6,996               6,000
                 4,329 (1 lane)
 stripe         13,385 and 6 macros    15,722              13,500 each
 top (own)      11,781                 22,458 (placed)     12,000
@@ -323,3 +323,65 @@ that coverage missed before was the bypass itself.
 
 The crossing check, the flat timing and the scan shift of a layout built
 from this RTL have not been run yet.
+
+Revision B
+----------
+
+Revision B adds the vector floor of the Interface manual (Vector floor) to
+the front end. The stripes and the top are revision A's. Revision A's RTL,
+bench, model and scripts stay as they are, so that make still rebuilds the
+layouts of release 1.1. Revision B's changes to the RTL, the model and the
+bench are patches that make applies to a copy.
+
+The logic sits in ``vrt_src_if``, which already decodes the field-start
+word. A floor word is decoded where a field-start word is: at the capture
+register while the stream seeks a field start after a core reset, so that
+such words never enter the queue, and at the queue head while the stream
+runs. Either way it acts in the stream's word order. The field floors load
+with the field's phase when the field opens. The four compares (``conf``
+against the floor, two layers, two streams) read the item register, and the
+lane takes the two keep flags into its step register with the item, so that
+items of an old field still in flight keep their own outcome.
+``vrt_proj_lane`` takes each flag into the keep term of its layer's records.
+A marker is kept whatever its flags.
+
+The compares read the item register, not the queue head, because revision A
+never forms the head's confidence bits on their own: synthesis merged the
+queue's read multiplexer into the item register's load, and rebuilding it
+for 16 bits took about 90 cells of the ECO's budget. The result is the same,
+because a block item leaves the item register before its field can close.
+Both the close and the end-of-field marker wait for the register to be free,
+so the field floors of a stream stand still while one of its block items
+waits there.
+
+====================================  =====  ============================
+Register                              Flops  Loads
+====================================  =====  ============================
+``pending_floor`` (each stream)       16     floor word, reset to 0
+``field_floor`` (each stream)         16     field opens, reset to 0
+``step_keep`` (each lane)             2      with the item, as ``step_mark``
+====================================  =====  ============================
+
+Synthesis of the patched front end gives 6,041 cells, 268 more than
+revision A's 5,773, with 68 new flops.
+
+Revision B's front end is an ECO on the routed front end of each grade. The
+patched RTL is synthesized, the registers whose next state changed are found
+by comparing the two netlists register by register, and the logic of those
+registers is copied into the routed database only where no existing net
+already carries the same value. Gates that then feed nothing are removed.
+The new and changed cells are placed in the whitespace next to their
+neighbours with every other cell held in place, and the changed nets are
+routed again. The new registers load through multiplexers, not clock gates,
+since a new gate would change the clock tree. Each new flop is a scan flop on
+the leaf clock net of the nearest flop with the same clock path, which for
+these registers is a flop with no clock gate, because a leaf behind a gate
+(a queue entry's, say) would load the register only when that gate opens.
+Each is put into the chain just ahead of the nearest existing flop, so the
+existing flops keep their order. The outline, pins,
+supply grid and clock tree are kept. At most 5% of the front end's placed
+cells may be added, removed, resized or moved (349 of 6,996 at 1.06 GHz), no
+stripe cell, and at most 200 cells of the top. The three tops of revision B
+(base, late change and 1.15 GHz grade) are the routed tops of revision A with
+revision B's front end views and GDS. Their own cells change only for
+boundary repair.
