@@ -155,6 +155,9 @@ $$(VIEWS)/%_$(1).lib: flow/scripts/timing_view.tcl constraints/%_func.sdc $$(BUI
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
 
+# revision B, the vector floor, as an ECO on the routed front end
+include eco/revision_b/revision_b.mk
+
 # targets per level
 define level_targets
 .PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-place $(1)-all $(1)-check $(1)-clean

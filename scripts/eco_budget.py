@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 # usage: scripts/eco_budget.py --start BASE.def --final ECO.def --lef FILE ... [--partition NAME=START.def,FINAL.def ...]
+#   [--name LEVEL] [--limit CELLS] [--partition-percent P] [--new-flops]
 
 import argparse
 import re
@@ -194,7 +195,7 @@ def compare(start, final):
     }
 
 
-def judge_level(name, start, final, limit, results):
+def judge_level(name, start, final, limit, results, new_flops=False):
     changes = compare(start, final)
     changed = set().union(*changes.values())
     counts = ", ".join(f"{len(names)} {kind}" for kind, names in changes.items())
@@ -222,10 +223,27 @@ def judge_level(name, start, final, limit, results):
     print(f"{'PASS' if verdict else 'FAIL'}  {name}: {len(flops) - len(leaf_faults)} of {len(flops)} flops on their "
           f"clock leaf, {len(moved_flops)} flops moved{': ' + '; '.join(leaf_faults[:3]) if leaf_faults else ''}")
 
+    # A change that adds flops hangs each on a leaf that clocked flops of
+    # the start, and adds no clock cell.
+    added_flops = sorted(cell for cell in after.keys() - before.keys() if FLOP.match(after[cell][0]))
+    if added_flops and not new_flops:
+        results.append(False)
+        print(f"FAIL  {name}: {len(added_flops)} flops added: {', '.join(map(plain, added_flops[:3]))}")
+    elif added_flops:
+        leaves = {start.driver(start.pin_net.get((cell, "CLK"))) for cell in flops}
+        off_leaf = [cell for cell in added_flops if final.driver(final.pin_net.get((cell, "CLK"))) not in leaves]
+        verdict = not off_leaf
+        results.append(verdict)
+        print(f"{'PASS' if verdict else 'FAIL'}  {name}: {len(added_flops) - len(off_leaf)} of {len(added_flops)} "
+              f"added flops on a leaf of the start's tree"
+              f"{': ' + ', '.join(plain(cell) for cell in off_leaf[:3]) if off_leaf else ''}")
+
     was_chains, now_chains = start.chains(), final.chains()
     chain_faults = []
     for port in sorted(was_chains.keys() | now_chains.keys()):
         was, now = was_chains.get(port, []), now_chains.get(port, [])
+        if new_flops:
+            now = [step for step in now if step not in added_flops]
         if was != now:
             at = next((index for index, (a, b) in enumerate(zip(was, now)) if a != b), min(len(was), len(now)))
             chain_faults.append(f"{port} differs at position {at}: "
@@ -237,6 +255,9 @@ def judge_level(name, start, final, limit, results):
     print(f"{'PASS' if verdict else 'FAIL'}  {name}: {len(now_chains)} chains through {length} flops, "
           f"{len(now_chains) - len(chain_faults)} in their base order"
           f"{': ' + '; '.join((chain_faults + broken)[:3]) if chain_faults or broken else ''}")
+    lengths = ", ".join(f"{plain(port)} {sum(1 for step in order if step in final.cells)}"
+                        for port, order in sorted(now_chains.items()))
+    print(f"        chain lengths: {lengths}")
 
 
 def main():
@@ -245,33 +266,42 @@ def main():
     parser.add_argument("--final", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--partition", action="append", default=[], help="NAME=START.def,FINAL.def")
+    parser.add_argument("--name", default="top", help="the level of --start and --final")
+    parser.add_argument("--limit", type=int, default=TOP_LIMIT, help="cells that level may change")
+    parser.add_argument("--partition-percent", type=float, default=PARTITION_PERCENT)
+    parser.add_argument("--new-flops", action="store_true", help="flops may be added, on leaves of the start")
     arguments = parser.parse_args()
 
     results = []
     try:
         views = read_lefs(arguments.lef)
         start, final = Layout(arguments.start, *views), Layout(arguments.final, *views)
-        judge_level("top", start, final, TOP_LIMIT, results)
+        level = arguments.name
+        judge_level(level, start, final, arguments.limit, results, arguments.new_flops)
 
         # partitions stand where they stood, and the supply wiring is the same
         blocks = {name: cell for name, cell in start.cells.items() if cell[0] in start.blocks}
-        moved = [plain(name) for name, cell in blocks.items() if final.cells.get(name) != cell]
-        verdict = bool(blocks) and not moved
-        results.append(verdict)
-        print(f"{'PASS' if verdict else 'FAIL'}  top: {len(blocks)} partitions in place"
-              f"{', moved or gone: ' + ', '.join(moved) if moved else ''}")
+        if blocks:
+            moved = [plain(name) for name, cell in blocks.items() if final.cells.get(name) != cell]
+            verdict = not moved
+            results.append(verdict)
+            print(f"{'PASS' if verdict else 'FAIL'}  {level}: {len(blocks)} partitions in place"
+                  f"{', moved or gone: ' + ', '.join(moved) if moved else ''}")
+        elif arguments.partition:
+            results.append(False)
+            print(f"FAIL  {level}: no partition found in {start.path}")
         changed = [net for net in SUPPLIES if not start.supply[net] or start.supply[net] != final.supply[net]]
         verdict = not changed
         results.append(verdict)
-        print(f"{'PASS' if verdict else 'FAIL'}  top: supply wiring of {', '.join(SUPPLIES)} "
+        print(f"{'PASS' if verdict else 'FAIL'}  {level}: supply wiring of {', '.join(SUPPLIES)} "
               f"{'changed or missing in ' + ', '.join(changed) if changed else 'unchanged'}")
 
         for partition in arguments.partition:
             name, files = partition.split("=", 1)
             start_def, final_def = files.split(",")
             start, final = Layout(start_def, *views), Layout(final_def, *views)
-            limit = int(len(start.logic_cells()) * PARTITION_PERCENT / 100)
-            judge_level(name, start, final, limit, results)
+            limit = int(len(start.logic_cells()) * arguments.partition_percent / 100)
+            judge_level(name, start, final, limit, results, arguments.new_flops)
     except CheckError as error:
         print(f"FAIL  {error}")
         results.append(False)

@@ -28,6 +28,7 @@ density_colours = [0xf7fbff, 0xdeebf7, 0xc6dbef, 0x9ecae1, 0x6baed6,
                    0x4292c6, 0x2171b5, 0x08519c, 0x08306b, 0x041c40]
 block_colours = {"macro": (0xfdd0a2, 0xa63603), "partition": (0xe8e8e8, 0x404040)}
 region_colour = 0xc51b7d
+mark_colour = 0xe41a1c
 text_colour = 0x202020
 frame_colour = 0x303030
 metal_colours = {"M1": 0x9e9e9e, "M2": 0x1f77b4, "M3": 0xd62728, "M4": 0x2ca02c,
@@ -76,6 +77,7 @@ class Design:
         self.rows = [tuple(int(value) for value in row) for row in re.findall(
             r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)]
         self.cells = []
+        self.placed = {}
         self.blocks = []
         for entry in section(text, "COMPONENTS").split(";"):
             found = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)",
@@ -94,6 +96,7 @@ class Design:
                 self.blocks.append((name.replace("\\", ""), "macro" if master in memories else "partition", box))
             elif "SPACER" not in classes:
                 self.cells.append(box)
+                self.placed[name] = (master, x, y, orient, box)
         if not self.cells and not self.blocks:
             sys.exit(f"{path} has no placed components")
         self.regions = []
@@ -362,7 +365,22 @@ for name, boxes in design.regions:
 picture.layer("region_plates", 0xffffff, 0xffffff, 0).insert(plates.sized(picture.pixels(2)))
 picture.layer("region_names", region_colour, region_colour).insert(names)
 name_blocks(picture)
-picture.legend([("cell density 0 to 100%", density_colours)])
+legend = [("cell density 0 to 100%", density_colours)]
+
+# An ECO's new, resized and moved cells against the layout it started from
+mark_start = os.environ.get("MARK_START_DEF")
+if mark_start:
+    start = Design(mark_start)
+    marked = [entry[4] for name, entry in design.placed.items() if start.placed.get(name, (None,))[:4] != entry[:4]]
+    marks = picture.layer("eco_cells", mark_colour, mark_colour, 0)
+    least = picture.pixels(2)
+    for box in marked:
+        center = box.center()
+        marks.insert(db.Box(center.x - max(box.width() // 2, least), center.y - max(box.height() // 2, least),
+                            center.x + max(box.width() // 2, least), center.y + max(box.height() // 2, least)))
+    legend.append((f"{len(marked)} cells added or changed by the ECO", [mark_colour]))
+    print(f"marked {len(marked)} cells")
+picture.legend(legend)
 picture.save(placed_image)
 
 # routing: signal wires by layer over the blocks, without the power grid

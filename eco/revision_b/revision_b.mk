@@ -1,0 +1,182 @@
+# Revision B, the vector floor: the patches beside this file applied to a
+# copy of the RTL, model and bench, and the front end of each grade changed
+# by an ECO on its routed database. The frozen design is left as it is. As
+# in the rest of the flow, a step runs again only when the checksum of its
+# inputs changes.
+REVISION_B := $(BUILD)/revision_b
+REVISION_B_SOURCE := $(BASE_BUILD)/revision_b/source
+REVISION_B_PATCHES ?= eco/revision_b/rtl.patch eco/revision_b/model.patch eco/revision_b/bench.patch
+REVISION_B_COPIED := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.svh))
+REVISION_B_FRONT := $(REVISION_B)/vrt_proj
+REVISION_B_START := $(BUILD)/vrt_proj
+revision_b_rtl = $(patsubst rtl/%,$(REVISION_B_SOURCE)/rtl/%,$(1))
+
+# checksum of a step's inputs, the same in every grade
+define revision_b_checksum
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(1); } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# the patched copy, shared by the grades
+$(REVISION_B_SOURCE)/.patch.sum: $(REVISION_B_PATCHES) $(REVISION_B_COPIED) FORCE
+	$(call revision_b_checksum,)
+
+$(REVISION_B_SOURCE)/.patched: $(REVISION_B_SOURCE)/.patch.sum
+	rm -rf $(addprefix $(@D)/,rtl model tb)
+	cp -r rtl model tb $(@D)/
+	for patch in $(REVISION_B_PATCHES); do \
+	  patch --no-backup-if-mismatch -s -p1 -d $(@D) < $$patch || exit 1; \
+	done
+	touch $@
+
+.PHONY: revision_b-source
+revision_b-source: $(REVISION_B_SOURCE)/.patched
+
+# the patched front end, synthesized as revision A's
+REVISION_B_RTL := $(call revision_b_rtl,$(vrt_proj_RTL))
+$(REVISION_B_RTL): $(REVISION_B_SOURCE)/.patched
+	@test -f $@
+
+$(REVISION_B_FRONT)/.synth.sum: $(REVISION_B_RTL) $(SYNTH_SCRIPT) tools/tools.mk flow/vrt_proj/config.mk \
+  constraints/vrt_proj_func.sdc FORCE
+	$(call checksum,'$(SYNTH_VERSION)')
+
+$(REVISION_B_FRONT)/1_synth.v: $(REVISION_B_FRONT)/.synth.sum
+	@mkdir -p $(@D)/reports
+	LEVEL=vrt_proj TOP=vrt_proj RTL_FILES='$(REVISION_B_RTL)' BLACKBOXES= RESETS='$(vrt_proj_RESETS)' \
+	MACROS= SDC=constraints/vrt_proj_func.sdc BUILD_DIR=$(@D) \
+	$(SYNTH_RUN) > $(@D)/1_synth.log 2>&1 || { tail -30 $(@D)/1_synth.log; exit 1; }
+	@cat $(@D)/reports/synth_vt.rpt
+
+# The logic patch: registers whose next state changed, the cells that make
+# it, and the gates that then feed nothing.
+REVISION_B_LIBS := $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
+$(REVISION_B_FRONT)/.patch.sum: eco/revision_b/patch.py $(REVISION_B_FRONT)/1_synth.v $(REVISION_B_START)/$(final_DB).v FORCE
+	$(call checksum,)
+
+$(REVISION_B_FRONT)/patch.txt: $(REVISION_B_FRONT)/.patch.sum
+	$(PYTHON_EXE) eco/revision_b/patch.py --routed $(REVISION_B_START)/$(final_DB).v --new $(REVISION_B_FRONT)/1_synth.v \
+	  --lib $(REVISION_B_LIBS) --hold scan_en test_mode --prefix floor_eco_ --out $@ > $(@D)/patch.log \
+	  || { tail -5 $(@D)/patch.log; exit 1; }
+	@cat $(@D)/patch.log
+
+# layout steps of the change: target, script, database before
+REVISION_B_RUN = LEVEL=vrt_proj TOP=vrt_proj MACROS= BUILD_DIR=$(REVISION_B_FRONT) FLOW_DIR=flow/vrt_proj
+REVISION_B_SCRIPTS := flow/scripts/platform.tcl flow/vrt_proj/settings.tcl constraints/vrt_proj_func.sdc $(PNR_HOOKS)
+define revision_b_step
+$(basename $(1)).sum: $(2) $(3) $(4) $(REVISION_B_SCRIPTS) FORCE
+	$$(call checksum,'$$(PNR_VERSION)')
+
+$(1): $(basename $(1)).sum
+	@mkdir -p $$(@D)/reports $$(@D)/images
+	$(REVISION_B_RUN) IN_DB=$(3) OUT_DB=$$@ STAGE=$$(basename $$(@F)) PATCH=$(REVISION_B_FRONT)/patch.txt \
+	START_SPEF=$(REVISION_B_START)/$(final_DB).spef \
+	$$(PNR_RUN) $$(PNR_LOG) $$(basename $$@).log $(2) > /dev/null || { tail -40 $$(basename $$@).log; exit 1; }
+	LEVEL=vrt_proj DEF=$$(basename $$@).def IMAGE=$$(@D)/images/$$(basename $$(@F)).png MACROS= VIEW_LEFS= \
+	$$(IMAGE_RUN) flow/scripts/image.tcl > $$(@D)/images/$$(basename $$(@F)).log 2>&1 \
+	  || { tail -20 $$(@D)/images/$$(basename $$(@F)).log; exit 1; }
+endef
+$(eval $(call revision_b_step,$(REVISION_B_FRONT)/7_1_eco_edit.odb,eco/revision_b/edit.tcl,$(REVISION_B_START)/$(final_DB).odb,$(REVISION_B_FRONT)/patch.txt $(REVISION_B_START)/$(final_DB).spef))
+$(eval $(call revision_b_step,$(REVISION_B_FRONT)/7_2_eco_route.odb,eco/revision_b/route.tcl,$(REVISION_B_FRONT)/7_1_eco_edit.odb))
+$(eval $(call revision_b_step,$(REVISION_B_FRONT)/7_3_eco_fill.odb,flow/scripts/fill.tcl,$(REVISION_B_FRONT)/7_2_eco_route.odb))
+$(eval $(call revision_b_step,$(REVISION_B_FRONT)/$(final_DB).odb,flow/scripts/final.tcl,$(REVISION_B_FRONT)/7_3_eco_fill.odb))
+
+$(REVISION_B_FRONT)/.gds.sum: flow/scripts/gds.py $(REVISION_B_FRONT)/$(final_DB).odb FORCE
+	$(call checksum,)
+
+$(REVISION_B_FRONT)/$(final_DB).gds: $(REVISION_B_FRONT)/.gds.sum
+	PLATFORM_DIR=$(PLATFORM_DIR) TOP=vrt_proj MACROS= DEF=$(@D)/$(final_DB).def GDS=$@ \
+	$(PYTHON_EXE) flow/scripts/gds.py > $(@D)/$(final_DB)_gds.log 2>&1 || { tail -20 $(@D)/$(final_DB)_gds.log; exit 1; }
+
+# the front end's views for the top, each corner in a session of its own
+REVISION_B_VIEWS := $(REVISION_B)/views
+$(REVISION_B_VIEWS)/.lef.sum: flow/scripts/abstract.tcl $(REVISION_B_FRONT)/$(final_DB).odb FORCE
+	$(call checksum,'$(PNR_VERSION)')
+
+$(REVISION_B_VIEWS)/vrt_proj.lef: $(REVISION_B_VIEWS)/.lef.sum
+	LEVEL=vrt_proj TOP=vrt_proj MACROS= BUILD_DIR=$(REVISION_B_FRONT) STAGE=abstract \
+	IN_DB=$(REVISION_B_FRONT)/$(final_DB).odb OUT=$@ \
+	$(PNR_RUN) $(PNR_LOG) $(@D)/vrt_proj_lef.log flow/scripts/abstract.tcl > /dev/null \
+	  || { tail -20 $(@D)/vrt_proj_lef.log; exit 1; }
+
+define revision_b_view
+$$(REVISION_B_VIEWS)/.$(1).sum: flow/scripts/timing_view.tcl constraints/vrt_proj_func.sdc $$(REVISION_B_FRONT)/$$(final_DB).odb FORCE
+	$$(call checksum,'$$(PNR_VERSION)')
+
+$$(REVISION_B_VIEWS)/vrt_proj_$(1).lib: $$(REVISION_B_VIEWS)/.$(1).sum
+	LEVEL=vrt_proj TOP=vrt_proj MACROS= BUILD_DIR=$$(REVISION_B_FRONT) STAGE=view_$(1) CORNER=$(1) \
+	IN_DB=$$(REVISION_B_FRONT)/$$(final_DB).odb OUT=$$@ \
+	$$(PNR_RUN) $$(PNR_LOG) $$(@D)/vrt_proj_$(1).log flow/scripts/timing_view.tcl > /dev/null \
+	  || { tail -20 $$(@D)/vrt_proj_$(1).log; exit 1; }
+endef
+$(foreach corner,ss ff tt,$(eval $(call revision_b_view,$(corner))))
+
+REVISION_B_FRONT_VIEWS := $(REVISION_B_VIEWS)/vrt_proj.lef $(foreach corner,ss ff tt,$(REVISION_B_VIEWS)/vrt_proj_$(corner).lib)
+.PHONY: vrt_proj_b vrt_proj_b-gds vrt_proj_b-views vrt_proj_b-clean
+vrt_proj_b: $(REVISION_B_FRONT)/$(final_DB).odb
+vrt_proj_b-gds: $(REVISION_B_FRONT)/$(final_DB).gds
+vrt_proj_b-views: $(REVISION_B_FRONT_VIEWS)
+vrt_proj_b-clean:
+	rm -rf $(REVISION_B)
+
+# Revision B's tops: the routed tops of revision A, timed with revision B's
+# front end views and merged with its GDS. The stripes are revision A's.
+REVISION_B_TOP_VIEWS := $(REVISION_B)/shuksan_vrt/routed_views
+$(REVISION_B_TOP_VIEWS)/vrt_proj.lef: flow/shuksan_vrt/clear_pins.py $(REVISION_B_VIEWS)/vrt_proj.lef
+	@mkdir -p $(@D)
+	IN=$(REVISION_B_VIEWS)/vrt_proj.lef OUT=$@ $(PYTHON_EXE) flow/shuksan_vrt/clear_pins.py
+$(REVISION_B_TOP_VIEWS)/vrt_proj_%.lib: $(REVISION_B_VIEWS)/vrt_proj_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+$(REVISION_B_TOP_VIEWS)/vrt_stripe%: $(SHUKSAN_VIEW_DIR)/vrt_stripe%
+	@mkdir -p $(@D)
+	cp $< $@
+REVISION_B_TOP_VIEW_FILES := $(foreach partition,vrt_stripe vrt_proj,$(REVISION_B_TOP_VIEWS)/$(partition).lef \
+  $(foreach corner,ss ff,$(REVISION_B_TOP_VIEWS)/$(partition)_$(corner).lib))
+REVISION_B_PARTITION_LEFS := $(foreach partition,vrt_stripe vrt_proj,$(REVISION_B_TOP_VIEWS)/$(partition).lef)
+REVISION_B_PARTITION_GDS := $(BUILD)/vrt_stripe/$(final_DB).gds $(REVISION_B_FRONT)/$(final_DB).gds
+
+# The front end keeps revision A's outline and pins, so each top's database
+# is used as it stands. The obstructions follow the wires inside, and the
+# top's sign-off reads revision B's.
+$(REVISION_B)/pins.txt: eco/revision_b/same_pins.py $(SHUKSAN_VIEW_DIR)/vrt_proj.lef $(REVISION_B_TOP_VIEWS)/vrt_proj.lef
+	$(PYTHON_EXE) eco/revision_b/same_pins.py $(SHUKSAN_VIEW_DIR)/vrt_proj.lef $(REVISION_B_TOP_VIEWS)/vrt_proj.lef > $@.new \
+	  || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+# a top: folder, script, start folder, constraints
+define revision_b_top
+$(1)/.final.sum: $(2) $(3)/$(final_DB).odb $(REVISION_B)/pins.txt $(REVISION_B_TOP_VIEW_FILES) \
+  flow/scripts/platform.tcl flow/shuksan_vrt/settings.tcl flow/shuksan_vrt/views.tcl $(PNR_HOOKS) $(4) FORCE
+	$$(call checksum,'$$(PNR_VERSION)')
+
+$(1)/$(final_DB).odb: $(1)/.final.sum
+	@mkdir -p $$(@D)/reports $$(@D)/images
+	LEVEL=shuksan_vrt TOP=shuksan_vrt MACROS= BUILD_DIR=$$(@D) FLOW_DIR=flow/shuksan_vrt \
+	SHUKSAN_VIEW_DIR=$(REVISION_B_TOP_VIEWS) IN_DB=$(3)/$(final_DB).odb OUT_DB=$$@ STAGE=$(final_DB) \
+	$(if $(4),ECO_SDC=$(firstword $(4))) \
+	$$(PNR_RUN) $$(PNR_LOG) $$(@D)/$(final_DB).log $(2) > /dev/null || { tail -40 $$(@D)/$(final_DB).log; exit 1; }
+
+$(1)/.gds.sum: flow/shuksan_vrt/gds.py $(1)/$(final_DB).odb $(REVISION_B_PARTITION_GDS) $(REVISION_B_PARTITION_LEFS) FORCE
+	$$(call checksum,)
+
+$(1)/$(final_DB).gds: $(1)/.gds.sum
+	PLATFORM_DIR=$(PLATFORM_DIR) TOP=shuksan_vrt DEF=$$(@D)/$(final_DB).def GDS=$$@ \
+	PARTITION_LEFS='$(REVISION_B_PARTITION_LEFS)' PARTITION_GDS='$(REVISION_B_PARTITION_GDS)' \
+	$(PYTHON_EXE) flow/shuksan_vrt/gds.py > $$(@D)/$(final_DB)_gds.log 2>&1 || { tail -20 $$(@D)/$(final_DB)_gds.log; exit 1; }
+endef
+$(eval $(call revision_b_top,$(REVISION_B)/shuksan_vrt,flow/scripts/final.tcl,$(BUILD)/shuksan_vrt,))
+REVISION_B_TOPS := $(REVISION_B)/shuksan_vrt
+ifeq ($(GRADE),)
+$(eval $(call revision_b_top,$(REVISION_B)/shuksan_vrt_eco,eco/final.tcl,$(ECO_DIR),$(ECO_SDC_DIR)/shuksan_vrt_func.sdc $(ECO_SDC_DIR)/.patched))
+REVISION_B_TOPS += $(REVISION_B)/shuksan_vrt_eco
+endif
+
+.PHONY: revision_b revision_b-layouts
+revision_b: $(foreach top,$(REVISION_B_TOPS),$(top)/$(final_DB).odb)
+revision_b-layouts: $(REVISION_B_FRONT_VIEWS) $(REVISION_B_FRONT)/$(final_DB).gds $(foreach top,$(REVISION_B_TOPS),$(top)/$(final_DB).gds)
+
+.PRECIOUS: $(REVISION_B_FRONT)/%.odb $(REVISION_B_FRONT)/%.sum $(REVISION_B_FRONT)/patch.txt $(REVISION_B_FRONT)/1_synth.v
