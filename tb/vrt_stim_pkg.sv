@@ -59,7 +59,8 @@ package vrt_stim_pkg;
     PAT_STARVE,
     PAT_PAN,
     PAT_BURST,
-    PAT_RELEASE
+    PAT_RELEASE,
+    PAT_FLOOD
   } pattern_e;
 
   function automatic logic [31:0] make_record(int vx, int vy, int depth, int conf, bit junk);
@@ -289,6 +290,31 @@ package vrt_stim_pkg;
           end
           fg = shifted(dx, dy, int'(fg_random[3:0]), int'(fg_random[15:8]), fg_random);
           bg = shifted(dx, dy, int'(bg_random[3:0]), int'(bg_random[15:8]), bg_random);
+        end
+        PAT_FLOOD: begin
+          // In each band of four rows one stripe takes every record of one layer into
+          // bank 0, and the neighbours' edge columns that the phase lets reach it cross
+          // into it, which is more than that lane writes. The front end must then wait
+          // on the credits of one layer while the other layer has credits.
+          int flooded;
+          int stripe;
+          int reach;
+          int target;
+          flooded = (row / 4) % STRIPES;
+          stripe = col / STRIPE_COLS;
+          reach = 0;
+          while (reach < 8 && vx_low[reach + 9] <= vx_high[reach + 9] && vx_low[7 - reach] <= vx_high[7 - reach]) reach++;
+          dx = 0;
+          if (stripe == flooded && reach >= 2) begin
+            dx = 4 * (local_col / 4) + local_col % 2 - local_col;
+          end else if (stripe == flooded - 1 && local_col >= STRIPE_COLS - reach) begin
+            dx = STRIPE_COLS + 4 * ((local_col + reach - STRIPE_COLS) / 4) + local_col % 2 - local_col;
+          end else if (stripe == flooded + 1) begin
+            target = 4 * ((STRIPE_COLS + local_col - reach - local_col % 2 + 3) / 4) + local_col % 2;
+            if (target < STRIPE_COLS) dx = target - STRIPE_COLS - local_col;
+          end
+          fg = shifted((row / 16) % 2 == 0 ? dx : 0, 0, int'(fg_random[3:0]), int'(fg_random[15:8]), fg_random);
+          bg = shifted((row / 16) % 2 == 1 ? dx : 0, 0, int'(bg_random[3:0]), int'(bg_random[15:8]), bg_random);
         end
         default: begin
           fg = '0;

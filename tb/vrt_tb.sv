@@ -565,7 +565,14 @@ module vrt_tb;
     wait_cycles(500);
     queue_field(PAT_ROW_HOLES, 1, 40);
     queue_field(PAT_ROW_HOLES, 2, 16);
-    finish_run(3);
+
+    // A field closed early, then a field with no blocks. The field after it must not
+    // open before the readout has passed the closed field's rows.
+    queue_field(PAT_ROW_HOLES, 3, 8, 12 * FIELD_COLS);
+    for (int s = 0; s < 2; s++) source[s].push_start(plan(PAT_ROW_HOLES, 4, 56, s));
+    queue_field(PAT_ROW_HOLES, 5, 32, 20 * FIELD_COLS);
+    for (int s = 0; s < 2; s++) source[s].push_start(plan(PAT_ROW_HOLES, 6, 0, s));
+    finish_run(6);
   endtask
 
   // streams rows apart over a phase change, and each stream stalled alone
@@ -779,17 +786,19 @@ module vrt_tb;
     finish_run(2);
   endtask
 
-  // one stripe slowed by its own bank traffic while its neighbours run ahead
+  // one stripe slowed by its own bank traffic while its neighbours run ahead, then
+  // each stripe in turn given more requests of one layer than its lane can write
   task automatic run_edges();
     queue_field(PAT_STARVE, 0, 32);
     queue_field(PAT_STARVE, 1, 24);
+    queue_field(PAT_FLOOD, 2, 63);
     ready_mode = READY_RANDOM;
     ready_percent = 90;
     release_resets();
     fork
       hold_until_full(6, 2500);
     join_none
-    finish_run(2);
+    finish_run(3);
   endtask
 
   // a pan that leaves column 0 empty, a short field, and a long one with settings between blocks
