@@ -160,6 +160,9 @@ RESUBSTITUTE = ['INVx1_ASAP7_75t_R', 'AND2x2_ASAP7_75t_R', 'OR2x2_ASAP7_75t_R', 
                 'NOR2x1_ASAP7_75t_R', 'XOR2x1_ASAP7_75t_R', 'XNOR2x1_ASAP7_75t_R', 'AO21x1_ASAP7_75t_R',
                 'OA21x2_ASAP7_75t_R', 'AOI21x1_ASAP7_75t_R', 'OAI21x1_ASAP7_75t_R', 'AND3x1_ASAP7_75t_R',
                 'OR3x1_ASAP7_75t_R', 'NAND3x1_ASAP7_75t_R', 'NOR3x1_ASAP7_75t_R']
+# an old net with this many new loads drives them through a buffer
+FANOUT_BUFFER = 4
+FANOUT_MASTER = 'BUFx4_ASAP7_75t_R'
 # the nets of the new logic within this depth are tried as inputs
 RESUBSTITUTE_DEPTH = 5
 RESUBSTITUTE_INPUTS = 32
@@ -307,7 +310,7 @@ def main():
     routed = Netlist(arguments.routed)
     new = Netlist(arguments.new)
     cells = {cell for cell, _ in routed.cells.values()} | {cell for cell, _ in new.cells.values()}
-    cells |= set(RESUBSTITUTE)
+    cells |= set(RESUBSTITUTE) | {FANOUT_MASTER}
     library = liberty_functions(arguments.lib, cells)
 
     # The same random state for registers and inputs of both netlists. Each
@@ -651,6 +654,32 @@ def main():
     else:
         sys.exit('the patch still differs on the second vectors after 10 rounds')
 
+    # An old net that feeds many new pins does so through one new buffer,
+    # so that the old paths through it see a single extra load.
+    new_loads = {}
+    for item in new_cells:
+        for pin_name, reference in item['pins'].items():
+            if library[item['master']][pin_name][0] == 'input' and reference[0] in ('pin', 'port'):
+                new_loads.setdefault(tuple(reference), []).append((item['pins'], pin_name))
+    for item in flops:
+        if item['D'][0] in ('pin', 'port'):
+            new_loads.setdefault(tuple(item['D']), []).append((item, 'D'))
+    for item in reconnect:
+        if item['net'][0] in ('pin', 'port'):
+            new_loads.setdefault(tuple(item['net']), []).append((item, 'net'))
+    buffered = 0
+    for reference, pins in sorted(new_loads.items()):
+        if len(pins) < FANOUT_BUFFER:
+            continue
+        if reference[0] == 'pin' and reference[1] not in routed.cells:
+            continue
+        output = ['new', fresh('net')]
+        new_cells.append({'name': fresh('cell'), 'master': FANOUT_MASTER, 'from': 'fanout',
+                          'pins': {'A': list(reference), 'Y': output}})
+        for holder, pin_name in pins:
+            holder[pin_name] = output
+        buffered += 1
+
     # gates of the routed netlist that feed nothing once the points move
     loads = {}
     for instance, (cell, pins) in routed.cells.items():
@@ -720,7 +749,8 @@ def main():
             handle.write('remove {%s}\n' % instance)
     print('registers compared: %d, changed: %d, added: %d' % (
         sum(1 for cell, _ in new.cells.values() if sequential(cell)), len(changed), len(added)))
-    print('cells copied: %d, cells swept: %d' % (len(new_cells), len(dead)))
+    print('cells copied: %d, of them %d buffers for old nets with %d or more new loads, cells swept: %d' % (
+        len(new_cells), buffered, FANOUT_BUFFER, len(dead)))
     for instance, pin in changed:
         print('changed %s/%s' % (instance, pin))
 
