@@ -205,8 +205,8 @@ ci: $(BUILD)/$(CI_LEVEL)/equiv/passed
 
 # Sign-off of every level from its layout: the partitions first, side by
 # side, since the top takes each partition's power and verdict from its own
-# run, then the top and its late change side by side, then the project's
-# own checks. Only SIGNOFF PASS at every level and a pass of every own check
+# run, then the tops of revision A side by side, then those of revision B,
+# then the project's own checks. Only SIGNOFF PASS at every level and a pass of every own check
 # make it pass. SIGNOFF_ARGS=--release applies the release bars.
 SIGNOFF_FIRST += vrt_stripe vrt_proj
 SIGNOFF_THEN += shuksan_vrt
@@ -240,7 +240,7 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: $$(SIGNOFF_LAYOUTS)
 	@status=0; \
-	for group in '$(SIGNOFF_FIRST)' '$(SIGNOFF_THEN)'; do \
+	for group in '$(SIGNOFF_FIRST)' '$(SIGNOFF_THEN)' '$(SIGNOFF_LAST)'; do \
 	  for config in $$group; do \
 	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_$$config.log 2>&1 & \
 	  done; \

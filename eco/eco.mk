@@ -35,8 +35,12 @@ $(eval $(call eco_step,$(ECO_DIR)/7_2_eco_route.odb,eco/route.tcl,$(ECO_DIR)/7_1
 $(eval $(call eco_step,$(ECO_DIR)/7_3_eco_fill.odb,flow/shuksan_vrt/fill.tcl,$(ECO_DIR)/7_2_eco_route.odb))
 $(eval $(call eco_step,$(ECO_DIR)/6_final.odb,eco/final.tcl,$(ECO_DIR)/7_3_eco_fill.odb))
 
-# GDS with both partitions merged, as the base's
-$(ECO_DIR)/6_final.gds: flow/shuksan_vrt/gds.py $(ECO_DIR)/6_final.odb $(ECO_PARTITION_GDS) $(ECO_PARTITION_LEFS)
+# GDS with both partitions merged, as the base's, streamed again only when
+# the checksum of its inputs changes
+$(ECO_DIR)/.gds.sum: flow/shuksan_vrt/gds.py $(ECO_DIR)/6_final.odb $(ECO_PARTITION_GDS) $(ECO_PARTITION_LEFS) FORCE
+	$(call checksum,'$(SHUKSAN_PARTITIONS)')
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/.gds.sum
 	PLATFORM_DIR=$(PLATFORM_DIR) TOP=shuksan_vrt DEF=$(@D)/6_final.def GDS=$@ \
 	PARTITION_LEFS='$(ECO_PARTITION_LEFS)' PARTITION_GDS='$(ECO_PARTITION_GDS)' \
 	$(PYTHON_EXE) flow/shuksan_vrt/gds.py > $(@D)/6_final_gds.log 2>&1 || { tail -20 $(@D)/6_final_gds.log; exit 1; }

@@ -268,6 +268,7 @@ def main():
     parser.add_argument("--partition", action="append", default=[], help="NAME=START.def,FINAL.def")
     parser.add_argument("--name", default="top", help="the level of --start and --final")
     parser.add_argument("--limit", type=int, default=TOP_LIMIT, help="cells that level may change")
+    parser.add_argument("--limit-percent", type=float, help="that limit as a share of the start's cells")
     parser.add_argument("--partition-percent", type=float, default=PARTITION_PERCENT)
     parser.add_argument("--new-flops", action="store_true", help="flops may be added, on leaves of the start")
     arguments = parser.parse_args()
@@ -277,7 +278,10 @@ def main():
         views = read_lefs(arguments.lef)
         start, final = Layout(arguments.start, *views), Layout(arguments.final, *views)
         level = arguments.name
-        judge_level(level, start, final, arguments.limit, results, arguments.new_flops)
+        limit = arguments.limit
+        if arguments.limit_percent is not None:
+            limit = int(len(start.logic_cells()) * arguments.limit_percent / 100)
+        judge_level(level, start, final, limit, results, arguments.new_flops)
 
         # partitions stand where they stood, and the supply wiring is the same
         blocks = {name: cell for name, cell in start.cells.items() if cell[0] in start.blocks}

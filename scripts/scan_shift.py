@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 # usage: SCAN_SIM='command' scripts/scan_shift.py LEVEL [--build DIR] [--out DIR] [--netlist LEVEL=FILE]
+#   [--chains LEVEL=FILE]
 # SCAN_SIM takes Verilator's options and builds a binary of the bench.
 
 import argparse
@@ -231,10 +232,12 @@ def run(arguments):
         if not netlist.exists():
             raise CheckError(f"no netlist {netlist}")
 
+    chain_files = dict(item.split("=", 1) for item in arguments.chains)
     chains = {}
     listed = {}
     for source, offset in CHAIN_SOURCES[level]:
-        for index, chain in read_chains(build / source / "reports" / "scan_chains.txt", offset).items():
+        chain_file = Path(chain_files.get(source, build / source / "reports" / "scan_chains.txt"))
+        for index, chain in read_chains(chain_file, offset).items():
             if index in chains:
                 raise CheckError(f"scan port {index} appears twice in the chain files")
             chains[index] = chain
@@ -316,6 +319,7 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--out")
     parser.add_argument("--netlist", action="append", default=[], help="LEVEL=FILE in place of its 6_final.v")
+    parser.add_argument("--chains", action="append", default=[], help="LEVEL=FILE in place of its chain order file")
     arguments = parser.parse_args()
     try:
         flushed, chains, flops = run(arguments)
