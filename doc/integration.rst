@@ -7,8 +7,10 @@ the stripe ``vrt_stripe``. The SoC instantiates it once. It ships in two
 revisions. The base is the routed design. The late change is an ECO on the
 routed base that moves the read-return exit and tightens the output budgets.
 Both revisions have the same outline, partition outlines, supply grid and
-clock trees. This manual gives what the chip needs beyond the ports of
-Interface.
+clock trees. Revision B of the function adds the vector floor to the front
+end and is built on both of them (see Revision B), while the base and the
+late change of releases 1.0 and 1.1 are revision A. This manual gives what
+the chip needs beyond the ports of Interface.
 
 Connections
 -----------
@@ -176,6 +178,51 @@ GDS, netlists, SPEF               the grade's own layouts
 
 The late change is not built on the grade.
 
+Revision B
+----------
+
+Revision B adds the vector floor of the Interface manual (Vector floor) to
+the front end. It is built as an ECO on revision A's routed front end in each
+grade, and its tops are revision A's routed tops with revision B's front end
+merged into their GDS. The stripes and the top's own cells are revision A's.
+
+The one change at the ports is the meaning of configuration opcode 2.
+Revision A takes such a word and ignores it, and revision B takes it as a
+floor word. A source that sent opcode 2 words to revision A therefore sets
+floors in revision B. A floor word carries the foreground floor in bits 7:0
+and the background floor in bits 15:8. It sets the floors of its own stream
+for the fields that open after it on that stream, so it must be sent ahead of
+the field-start word of the first field that it is meant for. A record whose
+``conf`` is below its layer's floor is dropped before projection, and a block
+that only such records reach is filled from its neighbours. A core reset sets
+every floor to 0, and with every floor at 0 revision B gives revision A's
+output. A floor word takes one cycle of its stream, as an ignored word does
+in revision A.
+
+For the SoC, revision B differs from revision A as follows, in the base, the
+late change and the 1.15 GHz grade alike.
+
+================================  ==================================================
+Item                              Revision B
+================================  ==================================================
+configuration opcode 2            the floor word (revision A ignores it)
+ports and pins                    revision A's
+pin order                         revision A's, in the front end and the top
+outline and supply grid           revision A's
+clock ports and port budgets      revision A's, in both modes
+front end netlist, layout, SPEF   its own, with 68 more flops
+top netlist, SPEF and abstract    revision A's
+top GDS                           revision A's, with revision B's front end merged
+Liberty views                     the front end's and the top's own arcs and clock
+                                  insertion delays
+constraints views                 revision A's budgets (the front end's may name
+                                  another reference register)
+stripe views                      revision A's
+================================  ==================================================
+
+The late change of revision B is built on the 1.06 GHz grade only, as that
+of revision A is. Its views are listed under Views.
+
 Test
 ----
 
@@ -185,29 +232,71 @@ top's ``clk`` domain and 1 in its ``fab_clk`` domain, which is
 have only an inverted output. Shift with ``scan_en`` and ``test_mode`` at 1
 and both clocks at up to 100 MHz.
 
+The front end's chain ``n`` is the top's chain ``16 + n``, from
+``scan_in[16+n]`` to ``scan_out[16+n]`` with no flop of the top in it.
+Revision B puts each of its 68 new flops into a front-end chain just ahead of
+an existing flop, so the order of revision A's flops is kept but the chains
+grow. The late change has the front end of its own revision. Every other
+chain is the same in both revisions.
+
+=====  =============  ==========  ================  ================
+Chain  Top chain      Revision A  Revision B,       Revision B,
+                                  1.06 GHz          1.15 GHz
+=====  =============  ==========  ================  ================
+0      16             411         411               415
+1      17             412         433               435
+2      18             412         450               447
+3      19             412         421               418
+all                   1,647       1,715             1,715
+=====  =============  ==========  ================  ================
+
+Lengths are in flops, and revision A's are the same in both grades.
+
 Views
 -----
 
-``make handoff`` writes the views of both revisions, for every level, into
-``build/handoff/REVISION/LEVEL/``, and those of the 1.15 GHz grade into
-``build/handoff/1150/base/LEVEL/``. ``make handoff-base``, ``make
-handoff-eco`` and ``make handoff-1150`` write one of them. The views come from the routed databases
-as they stand, and make lays out nothing for them.
+``make handoff`` writes the views of every revision and level into
+``build/handoff/FOLDER/LEVEL/``, with the folders below. The views come from
+the routed databases as they stand, and make lays out nothing for them.
 
-================  ==========================================  ===================================================
-Revision          Layouts                                     Constraints
-================  ==========================================  ===================================================
-``base``          ``build/LEVEL/6_final.*``                   ``constraints/LEVEL_func.sdc`` and ``_shift.sdc``
-``eco``           the top in ``build/shuksan_vrt_eco/``,      the top's in ``HANDOFF_ECO_SDC``, by default
-                  a partition that the change touches in      ``eco/shuksan_vrt_eco_func.sdc`` and
-                  a folder of its name below that             ``eco/shuksan_vrt_eco_shift.sdc``; a partition's
-                                                              as in the base
-================  ==========================================  ===================================================
+========================  =========================================  ===============================
+Folder                    Views of                                   Target
+========================  =========================================  ===============================
+``base``                  revision A, base                           ``make handoff-base``
+``eco``                   revision A, late change                    ``make handoff-eco``
+``revision_b/base``       revision B, base                           ``make handoff-revision_b-base``
+``revision_b/eco``        revision B, late change                    ``make handoff-revision_b-eco``
+``1150/base``             revision A, 1.15 GHz grade                 ``make handoff-1150``
+``1150/revision_b/base``  revision B, 1.15 GHz grade                 ``make handoff-revision_b-1150``
+========================  =========================================  ===============================
 
-A partition that the late change leaves alone takes the base revision's
-views. The make variable ``HANDOFF_ECO_PARTITIONS`` lists those that it
-touches, and is empty by default. The first file of ``HANDOFF_ECO_SDC`` is
-the functional mode, and each file's mode is the last word of its name.
+``make handoff-revision_b`` writes the three folders of revision B. The grade's
+revision B folder is written after the grade's revision A folder, whose
+stripe views it takes.
+
+====================  ==================================================  ===================================================
+Folder                Layouts                                             Constraints
+====================  ==================================================  ===================================================
+``base``              ``build/LEVEL/6_final.*``                           ``constraints/LEVEL_func.sdc`` and ``_shift.sdc``
+``eco``               the top in ``build/shuksan_vrt_eco/``,              the top's in ``HANDOFF_ECO_SDC``, by default
+                      a partition that the change touches in              ``eco/shuksan_vrt_eco_func.sdc`` and
+                      a folder of its name below that                     ``eco/shuksan_vrt_eco_shift.sdc``; a partition's
+                                                                          as in the base
+``revision_b/base``   the top in ``build/revision_b/shuksan_vrt/``,       as in the base
+                      the front end in ``build/revision_b/vrt_proj/``
+``revision_b/eco``    the top in ``build/revision_b/shuksan_vrt_eco/``    the top's as in ``eco``, a partition's as in the
+                                                                          base
+====================  ==================================================  ===================================================
+
+The grade's folders take their layouts from the same places below
+``build/1150/``. A partition
+that a revision leaves alone takes the views of the revision that it is made
+on. The late change and revision B's base take the base's stripe, and
+revision B's late change takes revision B's front end and the base's
+stripe. The make variable ``HANDOFF_ECO_PARTITIONS`` lists the partitions
+that revision A's late change touches, and is empty by default. The first
+file of ``HANDOFF_ECO_SDC`` is the functional mode, and each file's mode is
+the last word of its name.
 
 Each level's folder holds:
 
@@ -262,6 +351,7 @@ when a database, netlist, SPEF, GDS or constraints file is missing. It also
 stops when the GDS was not streamed from the database beside it, or, at the
 top, from the partitions' GDS of the same revision. It reads that from the
 checksums that the GDS step recorded (``.gds.sum``), or from the files'
-dates where there is no record. ``make handoff`` checks every layout of both
-revisions first, so it fails at once while the late change is not laid
-out.
+dates where there is no record. At revision B's tops the front end's GDS
+must therefore be revision B's and the stripe's revision A's, both as they
+stand. ``make handoff`` checks every layout of the 1.06 GHz grade first, so
+it fails at once while one of them is not laid out.

@@ -9,13 +9,26 @@ handoff_corner_ss := SS 0.63 V 100 C
 handoff_corner_tt := TT 0.70 V 25 C
 handoff_corner_ff := FF 0.77 V 0 C
 
-# The late change is laid out apart from the base, under the same file
-# names. A partition that it changes is laid out in a folder of that name
-# below it, and one that it leaves alone hands on its base views. The first
-# constraints file of a revision is its functional mode.
+# Every revision is laid out apart from the others, under the same file
+# names: its top in one folder, and each partition that it changes in a
+# folder of that name below another. A partition that it leaves alone hands
+# on the views of the revision that it is made on. The first constraints
+# file of a top is its functional mode. Revisions named in other make files
+# add themselves with handoff_revision.
+HANDOFF_REVISIONS := base eco
+HANDOFF_BUILT_base := $(HANDOFF_LEVELS)
+HANDOFF_TOP_LAYOUT_base := $(BUILD)/$(HANDOFF_TOP)
+HANDOFF_PARTITION_LAYOUT_base := $(BUILD)
+
+# the late change
 HANDOFF_ECO_BUILD ?= $(BUILD)/shuksan_vrt_eco
 HANDOFF_ECO_PARTITIONS ?=
 HANDOFF_ECO_SDC ?= eco/shuksan_vrt_eco_func.sdc eco/shuksan_vrt_eco_shift.sdc
+HANDOFF_FROM_eco := base
+HANDOFF_BUILT_eco := $(HANDOFF_TOP) $(HANDOFF_ECO_PARTITIONS)
+HANDOFF_TOP_LAYOUT_eco := $(HANDOFF_ECO_BUILD)
+HANDOFF_PARTITION_LAYOUT_eco := $(HANDOFF_ECO_BUILD)
+HANDOFF_SDC_eco := $(HANDOFF_ECO_SDC)
 
 # The chip routes over the block on M8 and above only, so the top's
 # abstract closes every layer that it uses over the whole die, the late
@@ -23,11 +36,12 @@ HANDOFF_ECO_SDC ?= eco/shuksan_vrt_eco_func.sdc eco/shuksan_vrt_eco_shift.sdc
 # since the top routes across it.
 HANDOFF_ABSTRACT_$(HANDOFF_TOP) := -bloat_occupied_layers
 
-handoff_layout = $(if $(filter base,$(1)),$(BUILD)/$(2),$(if $(filter $(HANDOFF_TOP),$(2)),$(HANDOFF_ECO_BUILD),$(HANDOFF_ECO_BUILD)/$(2)))
-handoff_sdc = $(if $(and $(filter eco,$(1)),$(filter $(HANDOFF_TOP),$(2))),$(HANDOFF_ECO_SDC),constraints/$(2)_func.sdc constraints/$(2)_shift.sdc)
+handoff_layout = $(if $(filter $(HANDOFF_TOP),$(2)),$(HANDOFF_TOP_LAYOUT_$(1)),$(HANDOFF_PARTITION_LAYOUT_$(1))/$(2))
+handoff_sdc = $(if $(and $(HANDOFF_SDC_$(1)),$(filter $(HANDOFF_TOP),$(2))),$(HANDOFF_SDC_$(1)),constraints/$(2)_func.sdc constraints/$(2)_shift.sdc)
 handoff_mode = $(lastword $(subst _, ,$(basename $(notdir $(1)))))
 handoff_parts = $(if $(filter $(HANDOFF_TOP),$(1)),$(HANDOFF_PARTITIONS))
-handoff_built = $(if $(filter base,$(1)),$(HANDOFF_LEVELS),$(HANDOFF_TOP) $(HANDOFF_ECO_PARTITIONS))
+handoff_built = $(HANDOFF_BUILT_$(1))
+handoff_owner = $(if $(filter $(2),$(HANDOFF_BUILT_$(1))),$(1),$(if $(HANDOFF_FROM_$(1)),$(call handoff_owner,$(HANDOFF_FROM_$(1)),$(2))))
 handoff_names = $(2).gds $(2).v $(2).lef $(2)_pins.txt \
   $(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).spef $(2)_$(corner).lib) \
   $(foreach sdc,$(call handoff_sdc,$(1),$(2)),$(2)_$(call handoff_mode,$(sdc)).sdc)
@@ -43,7 +57,7 @@ define handoff_level
 $(1)_$(2)_LAYOUT = $(call handoff_layout,$(1),$(2))
 $(1)_$(2)_INPUTS = $$(addprefix $$($(1)_$(2)_LAYOUT)/,6_final.odb 6_final.v 6_final.spef 6_final.gds)
 $(1)_$(2)_MERGED = $$($(1)_$(2)_LAYOUT)/6_final.odb \
-  $$(foreach part,$$(call handoff_parts,$(2)),$$(call handoff_layout,$$(if $$(filter $$(part),$$(call handoff_built,$(1))),$(1),base),$$(part))/6_final.gds)
+  $$(foreach part,$$(call handoff_parts,$(2)),$$(call handoff_layout,$$(call handoff_owner,$(1),$$(part)),$$(part))/6_final.gds)
 
 $(HANDOFF)/$(1)/$(2)/.layout.sum: FORCE
 	$$(foreach file,$$($(1)_$(2)_INPUTS) $$($(1)_$(2)_MERGED), \
@@ -120,19 +134,25 @@ $(HANDOFF)/$(1)/$(2)/$(2)_$(call handoff_mode,$(3)).sdc: $(HANDOFF)/$(1)/$(2)/.l
 	  || { tail -20 $$(@D)/logs/$(2)_$(call handoff_mode,$(3)).log; exit 1; }
 endef
 
-# partitions that the late change leaves alone
+# partitions that a revision leaves alone
 define handoff_copy
-$(HANDOFF)/eco/$(1)/$(2): $(HANDOFF)/base/$(1)/$(2)
+$(HANDOFF)/$(1)/$(2)/$(3): $(HANDOFF)/$(HANDOFF_FROM_$(1))/$(2)/$(3)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
 
-$(foreach revision,base eco,$(foreach level,$(call handoff_built,$(revision)),$(eval $(call handoff_level,$(revision),$(level)))))
-$(foreach level,$(filter-out $(call handoff_built,eco),$(HANDOFF_LEVELS)), \
-  $(foreach name,$(call handoff_names,base,$(level)),$(eval $(call handoff_copy,$(level),$(name)))))
+define handoff_target
+.PHONY: handoff-$(subst /,-,$(1))
+handoff-$(subst /,-,$(1)): $(call handoff_stamps,$(1)) $(call handoff_files,$(1))
+endef
+
+handoff_revision = $(foreach level,$(call handoff_built,$(1)),$(eval $(call handoff_level,$(1),$(level)))) \
+  $(foreach level,$(filter-out $(call handoff_built,$(1)),$(HANDOFF_LEVELS)), \
+    $(foreach name,$(call handoff_names,$(1),$(level)),$(eval $(call handoff_copy,$(1),$(level),$(name))))) \
+  $(eval $(call handoff_target,$(1)))
+$(foreach revision,$(HANDOFF_REVISIONS),$(call handoff_revision,$(revision)))
 
 # every layout is checked before any view is written
-.PHONY: handoff handoff-base handoff-eco
-handoff: $(call handoff_stamps,base) $(call handoff_stamps,eco) $(call handoff_files,base) $(call handoff_files,eco)
-handoff-base: $(call handoff_stamps,base) $(call handoff_files,base)
-handoff-eco: $(call handoff_stamps,eco) $(call handoff_files,eco)
+.PHONY: handoff
+handoff: $$(foreach revision,$$(HANDOFF_REVISIONS),$$(call handoff_stamps,$$(revision))) \
+  $$(foreach revision,$$(HANDOFF_REVISIONS),$$(call handoff_files,$$(revision)))

@@ -180,3 +180,122 @@ revision_b: $(foreach top,$(REVISION_B_TOPS),$(top)/$(final_DB).odb)
 revision_b-layouts: $(REVISION_B_FRONT_VIEWS) $(REVISION_B_FRONT)/$(final_DB).gds $(foreach top,$(REVISION_B_TOPS),$(top)/$(final_DB).gds)
 
 .PRECIOUS: $(REVISION_B_FRONT)/%.odb $(REVISION_B_FRONT)/%.sum $(REVISION_B_FRONT)/patch.txt $(REVISION_B_FRONT)/1_synth.v
+
+# Revision B's own checks: the budget of the change, a pattern through
+# every chain, flat timing in both modes with skew, the SLVT share and the
+# drop of the levels added, and the four-state check of the patched RTL.
+REVISION_B_CHECK := $(REVISION_B)/owncheck
+REVISION_B_CELL_LEFS := $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+REVISION_B_BUDGET_LEFS := $(REVISION_B_CELL_LEFS) \
+  $(foreach macro,$(sort $(vrt_stripe_MACROS)),$(PLATFORM_DIR)/lef/$(macro).lef) $(REVISION_B_PARTITION_LEFS)
+REVISION_B_RUN_SUFFIX := $(if $(GRADE),_$(GRADE))_b
+
+.PHONY: revision_b-budget revision_b-scan-shift revision_b-flat-timing revision_b-targets revision_b-fourstate revision_b-owncheck
+revision_b-budget:
+	@mkdir -p $(REVISION_B_CHECK)
+	@status=0; \
+	$(PYTHON_EXE) scripts/eco_budget.py --start $(REVISION_B_START)/$(final_DB).def --final $(REVISION_B_FRONT)/$(final_DB).def \
+	  --lef $(REVISION_B_CELL_LEFS) --name vrt_proj --limit-percent 5 --new-flops > $(REVISION_B_CHECK)/budget_vrt_proj.log 2>&1 || status=1; \
+	cat $(REVISION_B_CHECK)/budget_vrt_proj.log; \
+	for top in $(notdir $(REVISION_B_TOPS)); do \
+	  start=$(BUILD)/$$top; [ $$top = shuksan_vrt_eco ] && start=$(ECO_DIR); \
+	  $(PYTHON_EXE) scripts/eco_budget.py --start $$start/$(final_DB).def --final $(REVISION_B)/$$top/$(final_DB).def \
+	    --lef $(REVISION_B_BUDGET_LEFS) --limit 200 --partition-percent 0 \
+	    --partition vrt_stripe=$(BUILD)/vrt_stripe/$(final_DB).def,$(BUILD)/vrt_stripe/$(final_DB).def \
+	    > $(REVISION_B_CHECK)/budget_$$top.log 2>&1 || status=1; \
+	  sed "s/^/$$top: /" $(REVISION_B_CHECK)/budget_$$top.log; \
+	done; \
+	exit $$status
+
+revision_b-scan-shift:
+	@mkdir -p $(REVISION_B_CHECK)
+	@status=0; \
+	SCAN_SIM='$(SIM_VERILATE)' THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PYTHON_EXE) scripts/scan_shift.py vrt_proj --build $(REVISION_B) --out $(REVISION_B_CHECK)/scan_shift/vrt_proj \
+	  > $(REVISION_B_CHECK)/scan_shift_vrt_proj.log 2>&1 || status=1; \
+	grep -v -E '^chain .* at [0-9]+$$|cell models' $(REVISION_B_CHECK)/scan_shift_vrt_proj.log; \
+	SCAN_SIM='$(SIM_VERILATE)' THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PYTHON_EXE) scripts/scan_shift.py shuksan_vrt --build $(BUILD) --out $(REVISION_B_CHECK)/scan_shift/shuksan_vrt \
+	  --netlist vrt_proj=$(REVISION_B_FRONT)/$(final_DB).v --chains vrt_proj=$(REVISION_B_FRONT)/reports/scan_chains.txt \
+	  --netlist shuksan_vrt=$(REVISION_B)/shuksan_vrt/$(final_DB).v \
+	  > $(REVISION_B_CHECK)/scan_shift_shuksan_vrt.log 2>&1 || status=1; \
+	grep -v -E '^chain .* at [0-9]+$$|cell models' $(REVISION_B_CHECK)/scan_shift_shuksan_vrt.log; \
+	exit $$status
+
+# each top with its partitions, revision B's front end in place of A's
+revision_b-flat-timing:
+	@mkdir -p $(REVISION_B_CHECK)/flat_timing
+	@status=0; \
+	for top in $(notdir $(REVISION_B_TOPS)); do \
+	  sdc=constraints; [ $$top = shuksan_vrt_eco ] && sdc=$(ECO_SDC_DIR); \
+	  for mode in func shift; do \
+	    mkdir -p $(REVISION_B_CHECK)/flat_timing/$$top; \
+	    MODE=$$mode BUILD=$(BUILD) OUT_DIR=$(REVISION_B_CHECK)/flat_timing/$$top FLAT_SDC_DIR=$$sdc \
+	    FLAT_NETLIST_shuksan_vrt=$(REVISION_B)/$$top/$(final_DB).v FLAT_SPEF_shuksan_vrt=$(REVISION_B)/$$top/$(final_DB).spef \
+	    FLAT_NETLIST_vrt_proj=$(REVISION_B_FRONT)/$(final_DB).v FLAT_SPEF_vrt_proj=$(REVISION_B_FRONT)/$(final_DB).spef \
+	    $(PNR_RUN) $(PNR_LOG) $(REVISION_B_CHECK)/flat_timing/$$top/$$mode.log scripts/flat_timing.tcl > /dev/null 2>&1 || status=1; \
+	    grep -E '^flat timing' $(REVISION_B_CHECK)/flat_timing/$$top/$$mode.log | sed "s/^/$$top: /" \
+	      || { echo "$$top flat timing $$mode: no result: FAIL"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+revision_b-targets:
+	@mkdir -p $(REVISION_B_CHECK)
+	@PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/targets.py --build $(BUILD) $(if $(GRADE),--grade $(GRADE)) \
+	  --def vrt_proj=$(REVISION_B_FRONT)/$(final_DB).def --def shuksan_vrt=$(REVISION_B)/shuksan_vrt/$(final_DB).def \
+	  --report vrt_proj=build/signoff/vrt_proj$(REVISION_B_RUN_SUFFIX)/report.json \
+	  --report shuksan_vrt=build/signoff/shuksan_vrt$(REVISION_B_RUN_SUFFIX)/report.json \
+	  | tee $(REVISION_B_CHECK)/targets.log; \
+	exit $${PIPESTATUS[0]}
+
+revision_b-fourstate: $(REVISION_B_SOURCE)/.patched
+	SIM_RUN='$(SIM_FOURSTATE)' scripts/fourstate.sh $(REVISION_B_CHECK)/fourstate $(REVISION_B_SOURCE)/rtl
+
+revision_b-owncheck:
+	@status=0; \
+	for check in revision_b-budget revision_b-scan-shift revision_b-flat-timing revision_b-targets revision_b-fourstate; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
+	done; \
+	exit $$status
+
+# revision B's share of make signoff, in both grades
+ifeq ($(GRADE),)
+SIGNOFF_FIRST += vrt_proj_b $(foreach grade,$(GRADES),vrt_proj_$(grade)_b)
+SIGNOFF_LAST += shuksan_vrt_b shuksan_vrt_eco_b $(foreach grade,$(GRADES),shuksan_vrt_$(grade)_b)
+SIGNOFF_LAYOUTS += revision_b-layouts $(addprefix revision_b-layouts-,$(GRADES))
+SIGNOFF_OWN_CHECKS += revision_b-owncheck $(addprefix revision_b-owncheck-,$(GRADES))
+.PHONY: $(addprefix revision_b-layouts-,$(GRADES)) $(addprefix revision_b-owncheck-,$(GRADES))
+$(addprefix revision_b-layouts-,$(GRADES)): revision_b-layouts-%: $(addprefix layouts-,$(GRADES)) $(REVISION_B_SOURCE)/.patched
+	$(MAKE) --no-print-directory GRADE=$* BUILD=$(BUILD)/$* BASE_BUILD=$(BUILD) revision_b-layouts
+$(addprefix revision_b-owncheck-,$(GRADES)): revision_b-owncheck-%:
+	$(MAKE) --no-print-directory GRADE=$* BUILD=$(BUILD)/$* BASE_BUILD=$(BUILD) revision_b-owncheck
+endif
+
+# Revision B's hand-off views: its front end and tops, with the stripes
+# handed on from revision A's. Its late change is made on its base, so it
+# hands on the base's front end.
+HANDOFF_REVISIONS += revision_b/base
+HANDOFF_FROM_revision_b/base := base
+HANDOFF_BUILT_revision_b/base := $(HANDOFF_TOP) vrt_proj
+HANDOFF_TOP_LAYOUT_revision_b/base := $(REVISION_B)/shuksan_vrt
+HANDOFF_PARTITION_LAYOUT_revision_b/base := $(REVISION_B)
+$(call handoff_revision,revision_b/base)
+
+ifeq ($(GRADE),)
+HANDOFF_REVISIONS += revision_b/eco
+HANDOFF_FROM_revision_b/eco := revision_b/base
+HANDOFF_BUILT_revision_b/eco := $(HANDOFF_TOP)
+HANDOFF_TOP_LAYOUT_revision_b/eco := $(REVISION_B)/shuksan_vrt_eco
+HANDOFF_SDC_revision_b/eco := $(HANDOFF_ECO_SDC)
+$(call handoff_revision,revision_b/eco)
+
+# each grade's into $(BUILD)/handoff/GRADE/revision_b/base, after the grade's
+# revision A views, whose stripes it takes
+.PHONY: handoff-revision_b $(addprefix handoff-revision_b-,$(GRADES))
+handoff: $(addprefix handoff-revision_b-,$(GRADES))
+handoff-revision_b: $(foreach revision,revision_b/base revision_b/eco,$(call handoff_stamps,$(revision))) \
+  $(foreach revision,revision_b/base revision_b/eco,$(call handoff_files,$(revision))) $(addprefix handoff-revision_b-,$(GRADES))
+$(addprefix handoff-revision_b-,$(GRADES)): handoff-revision_b-%: handoff-%
+	$(MAKE) --no-print-directory GRADE=$* BUILD=$(BUILD)/$* BASE_BUILD=$(BUILD) HANDOFF=$(BUILD)/handoff/$* handoff-revision_b-base
+endif
