@@ -787,18 +787,20 @@ module vrt_tb;
   endtask
 
   // one stripe slowed by its own bank traffic while its neighbours run ahead, then
-  // each stripe in turn given more requests of one layer than its lane can write
+  // each stripe in turn given more requests of one layer than its lane can write,
+  // from the previous field at phase 63 and from the next field at phase 1
   task automatic run_edges();
     queue_field(PAT_STARVE, 0, 32);
     queue_field(PAT_STARVE, 1, 24);
     queue_field(PAT_FLOOD, 2, 63);
+    queue_field(PAT_FLOOD, 3, 1);
     ready_mode = READY_RANDOM;
     ready_percent = 90;
     release_resets();
     fork
       hold_until_full(6, 2500);
     join_none
-    finish_run(3);
+    finish_run(4);
   endtask
 
   // a pan that leaves column 0 empty, a short field, and a long one with settings between blocks
