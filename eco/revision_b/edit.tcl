@@ -19,6 +19,50 @@ foreach net [$block getNets] {
   }]]
 }
 
+# The tops route over the front end where its abstract leaves tracks free,
+# and their wires there are held as obstructions, so that no new wire
+# shorts one of them.
+# Wires that land on a pin of the front end are left out, since they meet
+# the pin itself; the pins' access areas stay the front end's.
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set pin_clearance [expr {round(0.06 * $dbu)}]
+set pin_boxes {}
+foreach port [$block getBTerms] {
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      dict lappend pin_boxes [[$box getTechLayer] getName] \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set source [open $::env(TOP_WIRES)]
+set held_wires 0
+set pin_wires 0
+while {[gets $source line] >= 0} {
+  lassign $line layer x0 y0 x1 y1
+  lassign [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  set at_pin 0
+  if {[dict exists $pin_boxes $layer]} {
+    foreach pin_box [dict get $pin_boxes $layer] {
+      lassign $pin_box px0 py0 px1 py1
+      if {$x0 < $px1 + $pin_clearance && $px0 - $pin_clearance < $x1
+          && $y0 < $py1 + $pin_clearance && $py0 - $pin_clearance < $y1} {
+        set at_pin 1
+        break
+      }
+    }
+  }
+  if {$at_pin} {
+    incr pin_wires
+    continue
+  }
+  odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
+  incr held_wires
+}
+close $source
+puts "top wires held: $held_wires, at pins and left out: $pin_wires"
+
 remove_fillers
 global_route -start_incremental
 

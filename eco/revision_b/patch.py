@@ -733,9 +733,10 @@ def main():
         return ' '.join('{%s}' % item for item in reference)
 
     with open(arguments.out, 'w') as handle:
-        for item in flops:
+        # the new flops' outputs get plain names, which SPEF paths keep as they are
+        for index, item in enumerate(flops):
             handle.write('flop {%s} {%s} {%s}\n' % (item['name'], item['master'], item['clock']))
-            handle.write('connect {%s} {QN} {new} {%s_q}\n' % (item['name'], arguments.prefix + item['name']))
+            handle.write('connect {%s} {QN} {new} {%sq_%d}\n' % (item['name'], arguments.prefix, index))
         for item in new_cells:
             handle.write('cell {%s} {%s}\n' % (item['name'], item['master']))
         for item in new_cells:

@@ -63,6 +63,20 @@ $(REVISION_B_FRONT)/patch.txt: $(REVISION_B_FRONT)/.patch.sum
 	  || { tail -5 $(@D)/patch.log; exit 1; }
 	@cat $(@D)/patch.log
 
+# The tops' wires over the front end, which the change's new wires must
+# keep clear of: those of the base's top, and of the late change's in the
+# grade that has one.
+REVISION_B_TOP_DEFS := $(BUILD)/shuksan_vrt/$(final_DB).def $(if $(GRADE),,$(ECO_DIR)/$(final_DB).def)
+$(REVISION_B_TOP_DEFS): %.def: %.odb
+	@test -f $@
+
+$(REVISION_B_FRONT)/.top_wires.sum: eco/revision_b/top_wires.py $(REVISION_B_TOP_DEFS) $(SHUKSAN_VIEW_DIR)/vrt_proj.lef FORCE
+	$(call checksum,)
+
+$(REVISION_B_FRONT)/top_wires.txt: $(REVISION_B_FRONT)/.top_wires.sum
+	$(PYTHON_EXE) eco/revision_b/top_wires.py --def $(REVISION_B_TOP_DEFS) --instance u_proj \
+	  --block $(SHUKSAN_VIEW_DIR)/vrt_proj.lef --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --out $@
+
 # layout steps of the change: target, script, database before
 REVISION_B_RUN = LEVEL=vrt_proj TOP=vrt_proj MACROS= BUILD_DIR=$(REVISION_B_FRONT) FLOW_DIR=flow/vrt_proj
 REVISION_B_SCRIPTS := flow/scripts/platform.tcl flow/vrt_proj/settings.tcl constraints/vrt_proj_func.sdc $(PNR_HOOKS)
@@ -73,13 +87,13 @@ $(basename $(1)).sum: $(2) $(3) $(4) $(REVISION_B_SCRIPTS) FORCE
 $(1): $(basename $(1)).sum
 	@mkdir -p $$(@D)/reports $$(@D)/images
 	$(REVISION_B_RUN) IN_DB=$(3) OUT_DB=$$@ STAGE=$$(basename $$(@F)) PATCH=$(REVISION_B_FRONT)/patch.txt \
-	START_SPEF=$(REVISION_B_START)/$(final_DB).spef \
+	START_SPEF=$(REVISION_B_START)/$(final_DB).spef TOP_WIRES=$(REVISION_B_FRONT)/top_wires.txt \
 	$$(PNR_RUN) $$(PNR_LOG) $$(basename $$@).log $(2) > /dev/null || { tail -40 $$(basename $$@).log; exit 1; }
 	LEVEL=vrt_proj DEF=$$(basename $$@).def IMAGE=$$(@D)/images/$$(basename $$(@F)).png MACROS= VIEW_LEFS= \
 	$$(IMAGE_RUN) flow/scripts/image.tcl > $$(@D)/images/$$(basename $$(@F)).log 2>&1 \
 	  || { tail -20 $$(@D)/images/$$(basename $$(@F)).log; exit 1; }
 endef
-$(eval $(call revision_b_step,$(REVISION_B_FRONT)/7_1_eco_edit.odb,eco/revision_b/edit.tcl,$(REVISION_B_START)/$(final_DB).odb,$(REVISION_B_FRONT)/patch.txt $(REVISION_B_START)/$(final_DB).spef))
+$(eval $(call revision_b_step,$(REVISION_B_FRONT)/7_1_eco_edit.odb,eco/revision_b/edit.tcl,$(REVISION_B_START)/$(final_DB).odb,$(REVISION_B_FRONT)/patch.txt $(REVISION_B_START)/$(final_DB).spef $(REVISION_B_FRONT)/top_wires.txt))
 $(eval $(call revision_b_step,$(REVISION_B_FRONT)/7_2_eco_route.odb,eco/revision_b/route.tcl,$(REVISION_B_FRONT)/7_1_eco_edit.odb))
 $(eval $(call revision_b_step,$(REVISION_B_FRONT)/7_3_eco_fill.odb,flow/scripts/fill.tcl,$(REVISION_B_FRONT)/7_2_eco_route.odb))
 $(eval $(call revision_b_step,$(REVISION_B_FRONT)/$(final_DB).odb,flow/scripts/final.tcl,$(REVISION_B_FRONT)/7_3_eco_fill.odb))
