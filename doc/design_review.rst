@@ -134,3 +134,79 @@ T8     Outline and utilizations.                     holds     317.844 x 159.300
                                                                Stripe 53.2%, front end 57.7%. Channels       floorplan check.
                                                                9.97 to 10.02 um.
 =====  ============================================  ========  ============================================  ========================================
+
+Revision B
+----------
+
+The vector floor of revision B was read against the requirements and the
+released interface, specification and front end RTL, and the cases B1 to B4
+changed its plan before any work. Once the specification and the Interface
+manual had their revision B sections, the changed plan was read again, with
+the requirements and the released RTL only, by a reviewer who had no part in
+it. That reading gave cases V1 to V5.
+
+=====  ============================================  ========  ============================================  ========================================
+Case   Failing case                                  Severity  Fix                                           Covered by
+=====  ============================================  ========  ============================================  ========================================
+B1     Revision A's random run puts configuration    serious   Revision B's model decodes floors, and        Revision B's bench: every revision A run
+       words of random opcode before 1% of blocks,             revision A's runs go against it. Opcode 2 is  against that model; run ``floors``.
+       about 20 of them opcode 2 a field and                   named a change at the port in the Interface
+       stream. In revision B the last one sets                 manual and the Integration notes.
+       random floors for the next field, and
+       revision A's model keeps the records that
+       are dropped.
+B2     Decoded at the queue head only, a floor word  serious   Floor words act in the stream's word order:   Revision B's bench, parts of run
+       sent between a core reset and the field                 at the capture register while seeking, at     ``floors``: a floor word while seeking,
+       start is dropped at the capture register,               the queue head while running. A field's       in the first cycle after the reset, and
+       and field 0 runs at floor 0. Decoded at                 floors load with its phase.                   behind a start word that waits on a
+       capture only, a floor word meant for field                                                            stalled lane.
+       n+2 is taken while field n+1's start word
+       waits in the queue, and sets field n+1.
+B3     Revision B written into the RTL changes the   serious   The frozen design's RTL, bench, model and     Revision B's sign-off runs, each with a
+       front end's checksum, so make rebuilds the              scripts stay. Revision B is a patch applied   [frozen] table from release 1.1's
+       front end and every top from scratch, and               to a copy, and its front end and tops are     layouts; the rebuilt revision A layouts
+       nothing holds pins, trees and outline.                  ECO steps on the routed databases.            byte-identical to runs 200, 204, 300
+                                                                                                             and 401; the ECO budget check.
+B4     Compares in the lane beside the range tests   minor     The compares are made in ``vrt_src_if``, and  The ECO budget check of each grade.
+       need the floors in the item and step                    each item carries two keep flags.
+       registers, 128 flops and about 256 cells,
+       against 349 cells of budget.
+V1     A new flop on the leaf net of the nearest     serious   Each new flop joins a leaf of a flop with the Sign-off's equivalence, which compares
+       flop may land behind a queue entry's clock              same clock path. The floor registers load     every register's clock; the ECO budget
+       gate, and then loads only when that entry               through multiplexers, so they join ungated    check's leaf count.
+       is written.                                             leaves.
+V2     Markers are items too, and their keep flags   minor     A marker is kept whatever its flags           Run ``floors``, whose fields end with
+       come from whatever stands at the queue                  (``step_mark`` in the keep term), and the     floors above 0, by their last block and
+       head. Read as an AND with the flag, a marker            specification says so.                        by an early field start.
+       could be dropped and the readout would wait
+       for good.
+V3     The ECO budget counted 5% of 6,967 cells,     minor     The count is that of the routed front end     The ECO budget check of each grade.
+       the placed size of an earlier run, and gave             that the ECO starts from: 349 of 6,996 at
+       no figure for the 1.15 GHz grade.                       1.06 GHz and 359 of 7,186 at 1.15 GHz.
+V4     A field with a floor word takes 32,533        minor     The Interface manual says that every other    No run counts the cycles of a field with
+       cycles, not the 32,532 that the Interface               configuration word adds one cycle of its      a floor word; run ``workload``, whose
+       manual gave.                                            stream.                                       streams send none, keeps its 32,532.
+V5     The outcome of a floor word taken while a     minor     The outcome is the first field that the       Part of run ``floors``: the next stream
+       stream discards after a field-number                    stream opens after the word. The Source       seeks again after a field-number
+       mismatch named the next field-start word,               streams section points to the floor rules.    mismatch, takes a floor word, and its
+       which a second mismatch discards.                                                                     next field has that word's floors.
+=====  ============================================  ========  ============================================  ========================================
+
+The first ECO on the front end showed a case that neither reading had: the
+compare at the queue head needs the head's 16 confidence bits, which revision
+A never forms on their own, since synthesis merged the queue's read
+multiplexer into the item register's load. The first patch copied 348 cells
+beside 72 flops, over the budget. The compares therefore read the item
+register. A block item leaves the item register before its field can close,
+because the close and the end-of-field marker both wait for the register to
+be free, so the field floors stand still while a block item waits there. The
+four item-stage keep flops went with it, and the patch came to 288 changed
+cells (run 500).
+
+The floor tests of revision B's bench share one run, ``floors``, because
+sign-off takes at most 12 runs of a bench and the front end's list holds
+revision A's 11. Each of its episodes also runs alone
+(``+test=floor_seek`` and so on): ``floor_zero``, ``floor_max``,
+``floor_random``, ``floor_mid``, ``floor_last``, ``floor_seek``,
+``floor_queued``, ``floor_first_cycle``, ``floor_core_reset``,
+``floor_fabric_reset`` and ``floor_skew``.

@@ -239,9 +239,76 @@ the SoC (see Integration notes). The static drop limit of 3% per rail is
 shared as 2.4% for the top and 0.6% for each partition, since the drops of
 the levels add.
 
-Macro power is 4 mW for each ``fakeram_256x64`` and 1.5 mW for each
-``fakeregfile_64x64``, 19 mW a stripe and 76 mW in all. The logic is
+The specification assumes 4 mW for each ``fakeram_256x64`` and 1.5 mW for
+each ``fakeregfile_64x64``, 19 mW a stripe and 76 mW in all. The logic is
 expected to add 70 to 110 mW at the typical corner.
+
+Sign-off measures the power of each level on its routed netlist, with
+extracted parasitics, at the typical corner (0.7 V, 25 C) in ``func``. The
+activity of every pin comes from the testbench's ``workload`` run on that
+netlist, which sends three fields of natural motion on both streams at full
+rate with ``out_ready`` high. It lasts 93.4 us at 1.06 GHz and 86.0 us at
+1.15 GHz. The run has no cell delays, so glitches are not counted. The
+partitions take their activity from the same run (the stripe from
+``u_stripe0``), and the top counts each partition instance with its
+partition's figure. The other three stripes were not measured with their own
+activity.
+
+The base, by level, as measured in run 204 and again in the release run 402
+(mW):
+
+================  ========  ===========  =========  ===========  ========
+Level             Memories  Clock trees  Registers  Other logic  Total
+================  ========  ===========  =========  ===========  ========
+stripe, each      42.71     1.82         4.58       1.45         50.57
+stripes x4        170.84    7.28         18.32      5.82         202.26
+front end         0         0.67         2.19       0.92         3.78
+top's own cells   0         1.98         2.60       4.23         8.81
+all               170.84    9.93         23.11      10.97        214.85
+================  ========  ===========  =========  ===========  ========
+
+Clock trees are the cells that drive a clock (buffers, inverters and clock
+gates), registers are the flip-flops with their clock pins, and other logic is
+every other standard cell. Of the base's 44.01 mW of logic, 28.55 mW is
+internal, 15.43 mW switching and 0.03 mW leakage.
+
+Each grade in all (mW):
+
+=================================  ========  ===========  ==============
+Group                              Base      Late change  1.15 GHz grade
+=================================  ========  ===========  ==============
+memories, kit's Liberty views      94.84     94.84        102.70
+memories, specification's figure   76.00     76.00        76.00
+clock trees                        9.93      9.93         10.64
+registers                          23.11     23.11        24.91
+other logic                        10.97     11.05        12.13
+logic, all                         44.01     44.09        47.69
+total                              214.85    214.93       226.38
+recorded in run                    204       300          401
+=================================  ========  ===========  ==============
+
+Sign-off counts each memory with the power that the kit's Liberty view gives
+at the workload's activity, and adds the specification's figure to it,
+because the partitions' sign-off configuration states that figure as the
+macros' power. The kit's views are typical only. They charge a fixed energy on
+every edge of each clock pin, whatever the access, and 0.13 mW of leakage. At
+1.06 GHz a ``fakeram_256x64`` draws 3.00 mW and a ``fakeregfile_64x64``,
+which has a read and a write clock, 5.85 mW, which gives 23.71 mW a stripe.
+The memories' 170.84 mW is therefore 94.84 mW from the Liberty views and
+76.00 mW of the specification's assumption. Both parts are estimates. The
+static drop is computed at the same power.
+
+The logic draws 44.0 mW, below the 70 to 110 mW expected, and 47.7 mW in the
+1.15 GHz grade. The memories count 170.8 mW against the 76 mW assumed. With
+each memory counted once, by its Liberty view alone, the block would draw
+138.8 mW (150.4 mW in the grade). The late change adds 0.08 mW, all of it in
+the top's own cells.
+
+The figures are those of sign-off's power check, and the split of the
+memories into the Liberty's part and the specification's is read from the
+check's table of instances. A power report run in the timer on the same
+netlists, parasitics, activity and corner gives the same Liberty power at
+every level, within 0.01%.
 
 Sizes
 -----

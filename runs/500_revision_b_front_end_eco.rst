@@ -1,0 +1,89 @@
+500: revision B's front end as an ECO
+=====================================
+
+Revision B's front end was made from release 1.1's routed front end of each
+grade by ``make vrt_proj_b`` (and ``GRADE=1150``) with ``THREADS=4`` to 6.
+The start layouts were first rebuilt from committed files: the front ends,
+the base's top and the late change came out byte-identical to runs 200, 204,
+300 and 401 (``6_final.def`` checksums against the recorded ones).
+
+The patched front end synthesizes to 6,041 cells, against revision A's 5,773.
+Its 1,715 registers hold revision A's 1,647 under the same names. The
+register-by-register comparison finds the four ``cand_keep`` registers of
+the lanes changed and 68 registers new, and nothing else.
+
+Attempts
+--------
+
+The first patch followed the plan's compare at the queue head. It copied 348
+cells beside 72 flops, over the budget of 349 changed cells before any
+repair. Most of the copy rebuilt the queue's read multiplexer for the 16
+confidence bits, which revision A never forms on their own. The compares
+were moved to the item register, where the field floors stand still while a
+block item waits (Specification, Revision B), and the copy fell to 230 cells
+and 68 flops.
+
+Joining the old nets by their values under random vectors alone was wrong.
+Sign-off's equivalence check failed on the floor registers::
+
+  FAIL  equiv        4 of 5 items passed
+        fail registers: 64 of 1715 registers' next states differ from the
+        synthesised netlist: u_src_next.field_floor[0], ...
+
+Nets that differ only when a field opens, which random vectors almost never
+make true, had been taken for each other. A first fix checked every join on
+a second set of vectors with a different density of ones in each block, and
+still left 23 registers failing. The joins now also require the same
+support (the registers and inputs that a net reads), and four further sets
+of vectors check every join and every gate that the patch makes. The
+equivalence check then passed, and no join had to be barred.
+
+One of the false joins had hung 27 new loads on a single ``INVx1`` of the
+other stream's control logic, which read -329.5 ps at global route. The
+repair that followed changed the threshold of 371 cells of the start. The
+start's cells are now held during repair, an old net with four or more new
+loads drives them through one new buffer, and ``cand_keep`` takes one gate
+over its old next-state net and a new term (two cells a register, where the
+first copy took 40 cells for the four and swept 32). Hold repair runs only below the routed
+margin, since it otherwise padded paths of the start between 10 and 15 ps.
+
+The first sign-off of revision B's tops failed LVS on the top's own nets::
+
+  FAIL  lvs          6 of 7 items passed
+        fail shorts: 1 shorts: net1041 to net1251 to net1400 to net1482
+
+The tops route over the front end wherever its abstract leaves a track
+free (1,210 top segments on M5 and 266 on M4 cross it), and a new wire of
+the ECO had been laid across some of them. The ECO now reads the base's and
+the late change's top DEFs (the grade's top in the grade), and holds their
+wires and vias over the front end as routing obstructions: 4,526 shapes in
+the base. Those that land on a front-end pin (479) are left out, since they
+meet the pin itself: held, they gave the router 1,697 violations against
+the pins. With the rest held the router left none.
+
+Result
+------
+
+==========================  ===================  ===================
+Front end                   1.06 GHz             1.15 GHz
+==========================  ===================  ===================
+cells copied                234 (12 buffers)     227 (10 buffers)
+new flops                   68                   68
+repair buffers              1                    48
+cells changed, budget       303 of 349           344 of 359
+start, setup and hold       +34.7 ps, +13.6 ps   +17.4 ps, +14.1 ps
+after the ECO, extracted    +33.5 ps, +9.6 ps    +16.0 ps, +13.5 ps
+chain lengths               411, 433, 450, 421   415, 435, 447, 418
+==========================  ===================  ===================
+
+Setup at SS and hold at FF in the flow's own timing, extracted. The start's
+chains held 411, 412, 412 and 412 flops. In the grade, repair at 869.6 ps
+isolated the old queue-entry nets that the new floor logic reads, one
+buffer a net. Placement moved 64 and 57 new cells over up to 12 rows to
+free sites, and the router left no violation. No start cell was resized or
+removed, and one moved in the grade.
+
+The front end's ECO cells are marked in red in
+``doc/images/revision_b/vrt_proj_eco.png``.
+
+Not done here: the top's sign-off, which reads these views (run 501).
