@@ -22,8 +22,9 @@ foreach net [$block getNets] {
 # The tops route over the front end where its abstract leaves tracks free,
 # and their wires there are held as obstructions, so that no new wire
 # shorts one of them.
-# Wires that land on a pin of the front end are left out, since they meet
-# the pin itself; the pins' access areas stay the front end's.
+# Where a wire lands on a pin of the front end, the part next to the pin is
+# left out, since it meets the pin itself; the pins' access areas stay the
+# front end's.
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set pin_clearance [expr {round(0.06 * $dbu)}]
@@ -31,37 +32,51 @@ set pin_boxes {}
 foreach port [$block getBTerms] {
   foreach pin [$port getBPins] {
     foreach box [$pin getBoxes] {
-      dict lappend pin_boxes [[$box getTechLayer] getName] \
-        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      dict lappend pin_boxes [[$box getTechLayer] getName] [list \
+        [expr {[$box xMin] - $pin_clearance}] [expr {[$box yMin] - $pin_clearance}] \
+        [expr {[$box xMax] + $pin_clearance}] [expr {[$box yMax] + $pin_clearance}]]
     }
   }
+}
+proc box_minus {box cut} {
+  lassign $box x0 y0 x1 y1
+  lassign $cut c0 d0 c1 d1
+  if {$c0 >= $x1 || $c1 <= $x0 || $d0 >= $y1 || $d1 <= $y0} {
+    return [list $box]
+  }
+  set pieces {}
+  if {$d0 > $y0} { lappend pieces [list $x0 $y0 $x1 $d0] }
+  if {$d1 < $y1} { lappend pieces [list $x0 $d1 $x1 $y1] }
+  set low [expr {max($y0, $d0)}]
+  set high [expr {min($y1, $d1)}]
+  if {$c0 > $x0} { lappend pieces [list $x0 $low $c0 $high] }
+  if {$c1 < $x1} { lappend pieces [list $c1 $low $x1 $high] }
+  return $pieces
 }
 set source [open $::env(TOP_WIRES)]
 set held_wires 0
 set pin_wires 0
 while {[gets $source line] >= 0} {
   lassign $line layer x0 y0 x1 y1
-  lassign [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] x0 y0 x1 y1
-  set at_pin 0
+  set pieces [list [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
   if {[dict exists $pin_boxes $layer]} {
-    foreach pin_box [dict get $pin_boxes $layer] {
-      lassign $pin_box px0 py0 px1 py1
-      if {$x0 < $px1 + $pin_clearance && $px0 - $pin_clearance < $x1
-          && $y0 < $py1 + $pin_clearance && $py0 - $pin_clearance < $y1} {
-        set at_pin 1
-        break
-      }
+    foreach cut [dict get $pin_boxes $layer] {
+      set pieces [concat {*}[lmap piece $pieces {box_minus $piece $cut}]]
     }
   }
-  if {$at_pin} {
+  if {[llength $pieces] != 1 || [lindex $pieces 0] ne [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]} {
     incr pin_wires
-    continue
   }
-  odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
-  incr held_wires
+  foreach piece $pieces {
+    lassign $piece px0 py0 px1 py1
+    if {$px1 > $px0 && $py1 > $py0} {
+      odb::dbObstruction_create $block [$tech findLayer $layer] $px0 $py0 $px1 $py1
+      incr held_wires
+    }
+  }
 }
 close $source
-puts "top wires held: $held_wires, at pins and left out: $pin_wires"
+puts "top wires held: $held_wires shapes, $pin_wires of them cut back from a pin"
 
 remove_fillers
 global_route -start_incremental
