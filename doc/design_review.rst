@@ -171,10 +171,10 @@ B4     Compares in the lane beside the range tests   minor     The compares are 
        need the floors in the item and step                    each item carries two keep flags.
        registers, 128 flops and about 256 cells,
        against 349 cells of budget.
-V1     A new flop on the leaf net of the nearest     serious   Each new flop joins a leaf of a flop with the Sign-off's equivalence, which compares
-       flop may land behind a queue entry's clock              same clock path. The floor registers load     every register's clock; the ECO budget
-       gate, and then loads only when that entry               through multiplexers, so they join ungated    check's leaf count.
-       is written.                                             leaves.
+V1     A new flop on the leaf net of the nearest     serious   Each new flop joins a leaf of a flop with     Sign-off's equivalence, which compares
+       flop may land behind a queue entry's clock              the same clock path. The floor registers      every register's clock; the ECO budget
+       gate, and then loads only when that entry               load through multiplexers, so they join       check's leaf count.
+       is written.                                             ungated leaves.
 V2     Markers are items too, and their keep flags   minor     A marker is kept whatever its flags           Run ``floors``, whose fields end with
        come from whatever stands at the queue                  (``step_mark`` in the keep term), and the     floors above 0, by their last block and
        head. Read as an AND with the flag, a marker            specification says so.                        by an early field start.

@@ -56,10 +56,14 @@ The tops route over the front end wherever its abstract leaves a track
 free (1,210 top segments on M5 and 266 on M4 cross it), and a new wire of
 the ECO had been laid across some of them. The ECO now reads the base's and
 the late change's top DEFs (the grade's top in the grade), and holds their
-wires and vias over the front end as routing obstructions: 4,526 shapes in
-the base. Those that land on a front-end pin (479) are left out, since they
-meet the pin itself: held, they gave the router 1,697 violations against
-the pins. With the rest held the router left none.
+wires and vias over the front end as routing obstructions. Held whole, the
+wires that land on a front-end pin gave the router 1,697 violations against
+the pins themselves. Left out whole, they left a 9 um M5 wire of the grade's
+top to the pin ``src_prev_data[63]`` unguarded, and the grade's top failed
+LVS again (``net6406 to the inside of u_proj``). Such a wire is now cut back
+only within 0.06 um of the pin: 4,576 shapes held in the base (479 cut
+back) and 6,691 in the grade (568 cut back), and the router left no
+violation in either.
 
 Result
 ------
@@ -69,10 +73,11 @@ Front end                   1.06 GHz             1.15 GHz
 ==========================  ===================  ===================
 cells copied                234 (12 buffers)     227 (10 buffers)
 new flops                   68                   68
-repair buffers              1                    48
-cells changed, budget       303 of 349           344 of 359
+repair buffers              0                    48
+cells changed, budget       302 of 349           344 of 359
+top wires held              4,576                6,691
 start, setup and hold       +34.7 ps, +13.6 ps   +17.4 ps, +14.1 ps
-after the ECO, extracted    +33.5 ps, +9.6 ps    +16.0 ps, +13.5 ps
+after the ECO, extracted    +33.8 ps, +9.7 ps    +15.7 ps, +13.5 ps
 chain lengths               411, 433, 450, 421   415, 435, 447, 418
 ==========================  ===================  ===================
 
