@@ -107,13 +107,13 @@ $(REVISION_B_FRONT)/$(final_DB).gds: $(REVISION_B_FRONT)/.gds.sum
 
 # the front end's views for the top, each corner in a session of its own
 REVISION_B_VIEWS := $(REVISION_B)/views
-$(REVISION_B_VIEWS)/.lef.sum: flow/scripts/abstract.tcl $(REVISION_B_FRONT)/$(final_DB).odb FORCE
+$(REVISION_B_VIEWS)/.lef.sum: eco/revision_b/abstract.tcl $(REVISION_B_FRONT)/$(final_DB).odb FORCE
 	$(call checksum,'$(PNR_VERSION)')
 
 $(REVISION_B_VIEWS)/vrt_proj.lef: $(REVISION_B_VIEWS)/.lef.sum
 	LEVEL=vrt_proj TOP=vrt_proj MACROS= BUILD_DIR=$(REVISION_B_FRONT) STAGE=abstract \
 	IN_DB=$(REVISION_B_FRONT)/$(final_DB).odb OUT=$@ \
-	$(PNR_RUN) $(PNR_LOG) $(@D)/vrt_proj_lef.log flow/scripts/abstract.tcl > /dev/null \
+	$(PNR_RUN) $(PNR_LOG) $(@D)/vrt_proj_lef.log eco/revision_b/abstract.tcl > /dev/null \
 	  || { tail -20 $(@D)/vrt_proj_lef.log; exit 1; }
 
 define revision_b_view
