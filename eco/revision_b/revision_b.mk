@@ -115,7 +115,7 @@ $(REVISION_B_VIEWS)/vrt_proj.lef: $(REVISION_B_VIEWS)/.lef.sum
 	IN_DB=$(REVISION_B_FRONT)/$(final_DB).odb OUT=$@ \
 	$(PNR_RUN) $(PNR_LOG) $(@D)/vrt_proj_lef.log eco/revision_b/abstract.tcl > /dev/null \
 	  || { tail -20 $(@D)/vrt_proj_lef.log; exit 1; }
-	$(PYTHON_EXE) eco/revision_b/merge_abstract.py $(basename $@).bloated.lef $(basename $@).exact.lef $@ M4 M5
+	$(PYTHON_EXE) eco/revision_b/merge_abstract.py $(basename $@).bloated.lef $(basename $@).exact.lef $@ M2 M4 M5
 
 define revision_b_view
 $$(REVISION_B_VIEWS)/.$(1).sum: flow/scripts/timing_view.tcl constraints/vrt_proj_func.sdc $$(REVISION_B_FRONT)/$$(final_DB).odb FORCE
