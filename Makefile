@@ -114,6 +114,10 @@ $$(BUILD)/%/$$($(1)_DB).odb: $$(BUILD)/%/.$(1).sum
 endef
 $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(stage))))
 
+# the final stage writes its DEF, netlist and parasitics beside its
+# database, so that a parallel make waits for them
+$(BUILD)/%/$(final_DB).v $(BUILD)/%/$(final_DB).def $(BUILD)/%/$(final_DB).spef: $(BUILD)/%/$(final_DB).odb ;
+
 # timing after placement, with scan and clock gates in
 $(BUILD)/%/.report.sum: flow/scripts/report.tcl $$(call level_files,$$*) $(BUILD)/%/$(detail_place_DB).odb FORCE
 	$(call checksum,'$(PNR_VERSION)')
