@@ -206,6 +206,61 @@ that every flop kept its clock leaf and its place in its chain.
 ``make shuksan_vrt_eco-flat-timing`` runs the flat timing of the changed top
 with every partition copy at the change's budgets.
 
+Revision B
+----------
+
+Revision B, the vector floor, is an ECO on the routed front end of each
+grade (``make vrt_proj_b``, and ``GRADE=1150`` for the grade), built into
+``build/revision_b/`` (``build/1150/revision_b/``) from the grade's
+``vrt_proj/6_final.odb``. Revision A's RTL, bench, model and scripts stay
+as they are: make copies ``rtl/``, ``model/`` and ``tb/`` to
+``build/revision_b/source/`` and applies ``eco/revision_b/rtl.patch``,
+``model.patch`` and ``bench.patch`` to the copy, which both grades share.
+
+==========================  ==============================================
+Step                        Work
+==========================  ==============================================
+``1_synth.v``               the patched front end, synthesized as
+                            revision A's
+``patch.txt``               ``eco/revision_b/patch.py``: the registers
+                            whose next state changed, found register by
+                            register against the routed netlist, the cells
+                            of their logic that no routed net already
+                            carries, and the gates that then feed nothing
+``top_wires.txt``           ``eco/revision_b/top_wires.py``: the wires of
+                            the tops (base, and the late change in the
+                            base grade) that run over the front end, cut
+                            back 0.06 um from its pins
+``7_1_eco_edit``            the patch applied; new flops on the leaf of
+                            the nearest flop with the same clock root and
+                            in its chain ahead of it; new cells placed
+                            with every start cell held; the tops' wires
+                            over the front end held as obstructions;
+                            repair with the start cells held
+``7_2_eco_route``           the changed nets routed round the held
+                            wires, whose shapes are then removed
+``7_3_eco_fill``            fill
+``6_final``                 database, DEF, netlist and extracted SPEF
+``views/``                  LEF abstract (``eco/revision_b/abstract.tcl``:
+                            the wires' own shapes on M2, M4 and M5, where
+                            the tops run, revision A's bloated shapes on
+                            the other layers) and Liberty at SS, FF and
+                            TT, each corner in a session of its own
+==========================  ==============================================
+
+Revision B's tops (``make revision_b-layouts``) are revision A's routed
+tops, the base and the late change in the base grade and the base in the
+1.15 GHz grade, written again by their final step with revision B's front
+end views, and merged with its GDS. ``eco/revision_b/same_pins.py`` first
+checks that the front end's pins are revision A's. ``make
+revision_b-owncheck`` (``revision_b-owncheck-1150``) runs the budget of the
+change (5% of the front end's placed cells, 200 top cells, no stripe cell,
+the new flops on existing leaves and the chains in their old order), a scan
+shift through every chain, flat timing in both modes with the skew, the
+SLVT share and the drop of the levels added, and the four-state check of
+the patched RTL. ``make revision_b-pictures`` draws the front end with the
+ECO's cells marked in ``doc/images/revision_b/``.
+
 Continuous integration
 ----------------------
 

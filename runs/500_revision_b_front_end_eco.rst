@@ -63,7 +63,25 @@ top to the pin ``src_prev_data[63]`` unguarded, and the grade's top failed
 LVS again (``net6406 to the inside of u_proj``). Such a wire is now cut back
 only within 0.06 um of the pin: 4,576 shapes held in the base (479 cut
 back) and 6,691 in the grade (568 cut back), and the router left no
-violation in either.
+violation in either. The held shapes are removed once the router is done:
+left in the database, they went into the front end's abstract as
+obstructions, and the late change's top then failed its routing check on
+5,811 markers of its own wires against them. With them gone, the same
+check still found 618 shorts against the front end's abstract, whose
+obstructions are the wires bloated and merged: revision A's gaps, where the
+tops' wires run, had closed round some new wires (604 on M5, 14 on M4).
+Without any bloat the abstract held 250,000 rectangles, and the routing
+check spent more than 25 minutes on the tile over the front end. The
+abstract that revision B's tops read then took the wires' own shapes on M4
+and M5, where the tops run over the front end (7,564 rectangles in the
+base), and revision A's bloated shapes on the other layers. The base's top
+and the late change then passed the routing check, but the grade's top
+failed it on three M2 wires of its own near the front end's north edge
+(``net6286``, ``net6287`` and ``net6341`` against ``inst:u_proj``), where
+the bloated M2 obstruction had grown round new wires. M2 takes the wires'
+own shapes too: the final abstract holds 35,918 rectangles on M2, 6,401 on
+M4 and 1,163 on M5 in the base, and 36,217, 6,571 and 1,257 in the grade
+(``build/revision_b/views/vrt_proj.lef`` and the grade's).
 
 Result
 ------

@@ -287,6 +287,17 @@ $(addprefix revision_b-owncheck-,$(GRADES)): revision_b-owncheck-%:
 	$(MAKE) --no-print-directory GRADE=$* BUILD=$(BUILD)/$* BASE_BUILD=$(BUILD) revision_b-owncheck
 endif
 
+# The front end's placement with the ECO's added, resized and moved cells
+# marked against the layout it started from (doc/images/revision_b, committed)
+.PHONY: revision_b-pictures
+revision_b-pictures: $(REVISION_B_FRONT)/$(final_DB).def $(REVISION_B_START)/$(final_DB).def
+	@mkdir -p $(REVISION_B)/pictures $(PICTURE_DIR)/revision_b
+	PLATFORM_DIR=$(PLATFORM_DIR) PLACED_DEF=$(REVISION_B_FRONT)/$(final_DB).def ROUTED_DEF=$(REVISION_B_FRONT)/$(final_DB).def \
+	MARK_START_DEF=$(REVISION_B_START)/$(final_DB).def SIZE=$(PICTURE_SIZE) \
+	PLACED_IMAGE=$(PICTURE_DIR)/revision_b/vrt_proj$(if $(GRADE),_$(GRADE))_eco.png ROUTED_IMAGE=$(REVISION_B)/pictures/vrt_proj_routed.png \
+	$(PYTHON_EXE) flow/scripts/picture.py > $(REVISION_B)/pictures/vrt_proj.log 2>&1 || { tail -5 $(REVISION_B)/pictures/vrt_proj.log; exit 1; }
+	@grep "^marked\|^wrote" $(REVISION_B)/pictures/vrt_proj.log
+
 # Revision B's hand-off views: its front end and tops, with the stripes
 # handed on from revision A's. Its late change is made on its base, so it
 # hands on the base's front end.
