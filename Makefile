@@ -13,6 +13,7 @@ BUILD ?= build$(if $(GRADE),/$(GRADE))
 BASE_BUILD ?= build
 
 include tools/tools.mk
+include tools/equiv.mk
 -include model/murphi/model.mk
 include scripts/checks.mk
 # the late change hands off the constraints that its ECO patched

@@ -256,9 +256,11 @@ checks that the front end's pins are revision A's. ``make
 revision_b-owncheck`` (``revision_b-owncheck-1150``) runs the budget of the
 change (5% of the front end's placed cells, 200 top cells, no stripe cell,
 the new flops on existing leaves and the chains in their old order), a scan
-shift through every chain, flat timing in both modes with the skew, the
-SLVT share and the drop of the levels added, and the four-state check of
-the patched RTL. ``make revision_b-pictures`` draws the front end with the
+shift through every chain, flat timing in both modes with the skew, a
+proof of the routed front end's netlist equal to the patched RTL
+(``revision_b-equiv``, the equivalence job of ``make LEVEL-equiv`` with
+``scan_en`` at 0), the SLVT share and the drop of the levels added, and the
+four-state check of the patched RTL. ``make revision_b-pictures`` draws the front end with the
 ECO's cells marked in ``doc/images/revision_b/``.
 
 Continuous integration

@@ -205,7 +205,7 @@ REVISION_B_BUDGET_LEFS := $(REVISION_B_CELL_LEFS) \
   $(foreach macro,$(sort $(vrt_stripe_MACROS)),$(PLATFORM_DIR)/lef/$(macro).lef) $(REVISION_B_PARTITION_LEFS)
 REVISION_B_RUN_SUFFIX := $(if $(GRADE),_$(GRADE))_b
 
-.PHONY: revision_b-budget revision_b-scan-shift revision_b-flat-timing revision_b-targets revision_b-fourstate revision_b-owncheck
+.PHONY: revision_b-budget revision_b-scan-shift revision_b-flat-timing revision_b-equiv revision_b-targets revision_b-fourstate revision_b-owncheck
 revision_b-budget:
 	@mkdir -p $(REVISION_B_CHECK)
 	@status=0; \
@@ -255,6 +255,12 @@ revision_b-flat-timing:
 	done; \
 	exit $$status
 
+# the routed front end against the patched RTL, with the patched RTL's
+# synthesis as hints and scan_en held at 0, as a level's after its stitch
+$(REVISION_B_FRONT)/equiv/passed: $(REVISION_B_FRONT)/$(final_DB).v $(REVISION_B_FRONT)/1_synth.v $(REVISION_B_RTL) $(EQUIV_JOB)
+	$(call equiv_run,$(@D),vrt_proj,$(REVISION_B_RTL),$(REVISION_B_FRONT)/$(final_DB).v,$(REVISION_B_FRONT)/stages,,)
+	touch $@
+revision_b-equiv: $(REVISION_B_FRONT)/equiv/passed
 revision_b-targets:
 	@mkdir -p $(REVISION_B_CHECK)
 	@PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/targets.py --build $(BUILD) $(if $(GRADE),--grade $(GRADE)) \
@@ -269,7 +275,7 @@ revision_b-fourstate: $(REVISION_B_SOURCE)/.patched
 
 revision_b-owncheck:
 	@status=0; \
-	for check in revision_b-budget revision_b-scan-shift revision_b-flat-timing revision_b-targets revision_b-fourstate; do \
+	for check in revision_b-budget revision_b-scan-shift revision_b-flat-timing revision_b-equiv revision_b-targets revision_b-fourstate; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
