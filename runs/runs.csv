@@ -53,3 +53,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 401,vrt_proj_1150,signed off,22.6,0.0,13.8,0,0,1145.2
 401,shuksan_vrt_1150,signed off,91.7,0.0,11.1,0,0,3968.8
 402,all levels of both grades,make signoff from a clean checkout with the release bars,12.5,0.0,11.1,0,0,-
+500,vrt_proj_b,revision B ECO on the routed front end (flow's timing),33.8,0.0,9.7,0,0,1186.1
+500,vrt_proj_1150_b,revision B ECO on the grade's routed front end (flow's timing),15.7,0.0,13.5,0,0,1200.6
+501,vrt_proj_b,signed off,39.2,0.0,9.5,0,0,1186.1
+501,vrt_proj_1150_b,signed off,21.0,0.0,12.8,0,0,1200.6
+501,shuksan_vrt_b,sign-off fails frozen and goals only (tool),61.3,0.0,12.3,0,0,3899.8
+501,shuksan_vrt_eco_b,sign-off fails frozen and goals only (tool),32.5,0.0,12.6,0,0,3877.1
+501,shuksan_vrt_1150_b,sign-off fails frozen and goals only (tool),91.7,0.0,11.1,0,0,3968.8
