@@ -162,11 +162,13 @@ B2     Decoded at the queue head only, a floor word  serious   Floor words act i
        capture only, a floor word meant for field                                                            stalled lane.
        n+2 is taken while field n+1's start word
        waits in the queue, and sets field n+1.
-B3     Revision B written into the RTL changes the   serious   The frozen design's RTL, bench, model and     Revision B's sign-off runs, each with a
-       front end's checksum, so make rebuilds the              scripts stay. Revision B is a patch applied   [frozen] table from release 1.1's
-       front end and every top from scratch, and               to a copy, and its front end and tops are     layouts; the rebuilt revision A layouts
-       nothing holds pins, trees and outline.                  ECO steps on the routed databases.            byte-identical to runs 200, 204, 300
-                                                                                                             and 401; the ECO budget check.
+B3     Revision B written into the RTL changes the   serious   The frozen design's RTL, bench, model and     The front end's sign-off runs, each
+       front end's checksum, so make rebuilds the              scripts stay. Revision B is a patch applied   with a [frozen] table from release 1.1's
+       front end and every top from scratch, and               to a copy, and its front end and tops are     layout (at the tops, which did not
+       nothing holds pins, trees and outline.                  ECO steps on the routed databases.            change, that check cannot run: the ECO
+                                                                                                             budget check); the rebuilt revision A
+                                                                                                             layouts byte-identical to runs 200, 204,
+                                                                                                             300 and 401.
 B4     Compares in the lane beside the range tests   minor     The compares are made in ``vrt_src_if``, and  The ECO budget check of each grade.
        need the floors in the item and step                    each item carries two keep flags.
        registers, 128 flops and about 256 cells,

@@ -9,43 +9,74 @@ out at two blocks a beat. It is built on ASAP7 at 1.06 GHz in three levels:
 the projection front end, four stripe partitions with six SRAM macros each,
 and the top. A second implementation of the same RTL and floorplan, the
 1.15 GHz grade, closes at 869.6 ps for the SoC's faster speed grade.
+Revision B of the function adds the vector floor, which drops unreliable
+vectors before projection; it is built as an ECO on the routed front end of
+both grades and ships beside revision A.
 
 ![Placed top level: the stripes along the south edge, the front end and the top's regions in the north band, cell density in blue](doc/images/shuksan_vrt_placed.png)
 
 ## Status
 
 The figures below come from the sign-off runs recorded under [runs/](runs/)
-and from the project's own checks. The base's layouts were built from
-commit c9dc946 (runs 200 and 204) and the late change's from commit ea79282
-(run 300); both rebuilt byte-identical from commit 8680587 in a clean
-checkout (run 402), whose constraint files differ from theirs only in
-comments, in one merged exception and in reading the grade. The 1.15 GHz
-grade's layouts and runs are those of commit 7acb2bf (run 401), rebuilt
-byte-identical in run 402.
-All levels use the RTL of commit e80d424. Timing and power through the
-SRAMs rest on their typical-only views and the specification's macro power,
-so those figures are estimates.
+and from the project's own checks. Revision A's layouts are those of
+release 1.1 (base from commit c9dc946, runs 200 and 204; late change from
+commit ea79282, run 300; 1.15 GHz grade from commit 7acb2bf, run 401), all
+rebuilt byte-identical since (runs 402, 500 and 501). Revision A uses the RTL of
+commit e80d424, and revision B that RTL with the patch in
+[eco/revision_b/](eco/revision_b/). Revision B's layouts and sign-off runs
+are those of commit 622ae15 (runs 500 and 501). Timing and power through
+the SRAMs rest on their typical-only views and the specification's macro
+power, so those figures are estimates.
 
-**Base: signed off.** Every level gives SIGNOFF PASS and every own check
-passes; `signoff/pending` is empty.
+**Revision A, base, late change and 1.15 GHz grade: signed off** (release
+1.1). Every level gives SIGNOFF PASS and every own check passes. Its bench
+gained the tests of run 502; its RTL and layouts are unchanged. Run 501
+rebuilt them from an empty build folder, byte-identical in a clean clone
+too, and all seven configurations passed again with the new bench.
 
-**Late change: signed off.** The ECO on the routed base gives SIGNOFF PASS
-on its own configuration, within its cell budget, and its flat timing passes.
+**Revision B: front ends signed off; its tops open on one item of the
+sign-off command; one own target missed.** The vector floor, an ECO on
+revision A's routed front end of each grade, gives SIGNOFF PASS for the
+front end of both grades, within its cell budgets. The three tops of
+revision B (base, late change, 1.15 GHz grade) pass every check but
+`frozen`, which stops with "frozen.start is the final layout itself", and
+`goals`, whose ECO cell count needs `frozen`'s figures: no cell of a top
+changed, so each top's DEF is byte-identical to revision A's, and the
+command takes that for a misnamed start. Run 501 ended SIGNOFF FAIL on
+those two checks alone; they now stand in `signoff/pending` as the
+command's own limit (`tool:`), and the budget check of `make
+revision_b-owncheck` stands in for them (0 of 200 top cells changed, every
+flop on its leaf and in its chain, partitions in place, supply wiring and
+stripes unchanged). No full run has been made with those rows, so no
+SIGNOFF OPEN verdict has been seen. Every own check of revision B passes in
+both grades but one: the front end's placed utilization after the ECO,
+76.2% in the base and 77.2% in the grade, is over the flow's own ceiling of
+75% (listed in `signoff/pending`; the ECO stayed within its 5% cell budget
+and routed with no violation). For these reasons there is no release 1.2:
+the release bars fail any open item.
 
-**1.15 GHz grade: signed off.** Every level of the grade gives SIGNOFF PASS
-at 869.6 ps with the base's margins, budgets and RTL, and the grade's own
-checks pass. It keeps the base's outline, partition outlines, macro places
-and top pins.
+| Level | Revision | Verdict | Setup WNS | Hold WNS | Placed cells | IR drop VDD / VSS | Power | Run |
+|---|---|---|---|---|---|---|---|---|
+| `vrt_stripe` (four copies) | A and B | SIGNOFF PASS | +12.5 ps | +14.8 ps | 15,628 and 6 macros | 0.44% / 0.47% | 50.6 mW | 200 |
+| `vrt_proj` | A | SIGNOFF PASS | +39.9 ps | +12.9 ps | 6,996 | 0.11% / 0.11% | 3.78 mW | 200 |
+| `shuksan_vrt` (partitions by their views) | A | SIGNOFF PASS | +61.3 ps | +12.3 ps | 23,243 | 1.26% / 1.29% | 214.9 mW | 204 |
+| `shuksan_vrt_eco` (the late change) | A | SIGNOFF PASS | +32.5 ps | +12.6 ps | 22,919 | 1.26% / 1.29% | 214.9 mW | 300 |
+| `vrt_proj_b` | B | SIGNOFF PASS | +39.2 ps | +9.5 ps | 7,298 | 0.12% / 0.12% | 3.94 mW | 501 |
+| `shuksan_vrt_b` | B | open (`frozen`, `goals`: `tool:`) | +61.3 ps | +12.3 ps | 23,243 | 1.26% / 1.29% | 215.0 mW | 501 |
+| `shuksan_vrt_eco_b` | B | open (`frozen`, `goals`: `tool:`) | +32.5 ps | +12.6 ps | 22,919 | 1.26% / 1.29% | 215.1 mW | 501 |
+| `vrt_stripe_1150` | A and B | SIGNOFF PASS | +15.6 ps | +11.4 ps | 15,545 and 6 macros | 0.44% / 0.40% | 53.2 mW | 401 |
+| `vrt_proj_1150` | A | SIGNOFF PASS | +22.6 ps | +13.8 ps | 7,186 | 0.15% / 0.13% | 4.15 mW | 401 |
+| `shuksan_vrt_1150` | A | SIGNOFF PASS | +91.7 ps | +11.1 ps | 24,132 | 1.32% / 1.35% | 226.4 mW | 401 |
+| `vrt_proj_1150_b` | B | SIGNOFF PASS | +21.0 ps | +12.8 ps | 7,529 | 0.15% / 0.14% | 4.32 mW | 501 |
+| `shuksan_vrt_1150_b` | B | open (`frozen`, `goals`: `tool:`) | +91.7 ps | +11.1 ps | 24,132 | 1.32% / 1.35% | 226.6 mW | 501 |
 
-| Level | Verdict | Setup WNS | Hold WNS | Placed cells | IR drop VDD / VSS | Run |
-|---|---|---|---|---|---|---|
-| `vrt_stripe` (four copies) | SIGNOFF PASS | +12.5 ps | +14.8 ps | 15,628 and 6 macros | 0.44% / 0.47% | 200 |
-| `vrt_proj` | SIGNOFF PASS | +39.9 ps | +12.9 ps | 6,996 | 0.11% / 0.11% | 200 |
-| `shuksan_vrt` (partitions by their views) | SIGNOFF PASS | +61.3 ps | +12.3 ps | 23,243 | 1.26% / 1.29% | 204 |
-| `shuksan_vrt_eco` (the late change) | SIGNOFF PASS | +32.5 ps | +12.6 ps | 22,919 | 1.26% / 1.29% | 300 |
-| `vrt_stripe_1150` | SIGNOFF PASS | +15.6 ps | +11.4 ps | 15,545 and 6 macros | 0.44% / 0.40% | 401 |
-| `vrt_proj_1150` | SIGNOFF PASS | +22.6 ps | +13.8 ps | 7,186 | 0.15% / 0.13% | 401 |
-| `shuksan_vrt_1150` | SIGNOFF PASS | +91.7 ps | +11.1 ps | 24,132 | 1.32% / 1.35% | 401 |
+Power is sign-off's, at the typical corner on the bench's `workload` run.
+A top's figure is the whole block: its own cells plus each partition's
+figure. The memories count the kit's Liberty power plus the
+specification's 4 mW and 1.5 mW a macro, 170.8 mW of the base's 214.9 mW;
+the logic draws 44.0 mW (see [Specification](doc/spec.rst), Power).
+
+Revision A against the specification's targets:
 
 | Target (the specification's) | Base | 1.15 GHz grade | Met | Source |
 |---|---|---|---|---|
@@ -71,25 +102,88 @@ between partitions, which drops from 413 to 339.6 ps, since its trial
 more and the partitions none (see [Constraints](doc/constraints.rst), The
 1.15 GHz grade). No RTL change, exception or relaxed margin was needed.
 
-The DRC check of sign-off runs on a sample of the die's windows (103 of
-512 at the top), so the layouts are clean in the windows it drew; a second
-draw (`--only drc --seed 2`) of 103 further windows passed on the base's top,
-on the late change and on the grade's top as well.
-Crosstalk is not analysed by sign-off, and it was not repaired at the top,
-whose repairs run with their crosstalk cures turned off (see
-[Flow](doc/flow.rst), The top).
-The locked testbench leaves the same mutants alive in both grades: four in
-the front end (`vrt_req_if.sv:59`, `vrt_src_if.sv:252`, `vrt_src_if.sv:310`,
-`vrt_proj_lane.sv:93`), two in the stripe (`vrt_readout.sv:395`,
-`vrt_rmw_lane.sv:107`) and three at the top (`vrt_xbar.sv:58`, the flag
-memory's write clock, `vrt_readout.sv:281`). They are within the bars and
-listed in each run's `mutants/mutants.csv`. No test was added for them,
-since the bench is not changed for the grade.
+Revision B against its targets, with the specification's targets of the
+table above:
 
-`make handoff` writes the hand-off views of both revisions and every level
-to `build/handoff/`, and those of the 1.15 GHz grade to
-`build/handoff/1150/base/` (GDS, LEF, Liberty at SS, TT and FF, netlist,
-SPEF for each corner, SDC of each mode, pin order); see the
+| Target | Revision B, 1.06 GHz (base and late change) | Revision B, 1.15 GHz | Met | Source |
+|---|---|---|---|---|
+| Setup at SS, per level and flat | worst +12.5 ps per level; flat +22.0 ps | worst +15.6 ps per level; flat +15.7 ps | yes | run 501; `make revision_b-owncheck` |
+| Hold at FF, per level and flat in `func` and `shift` | worst +9.5 ps per level; flat +9.6 ps | worst +11.1 ps per level; flat +11.1 ps | yes | run 501; `make revision_b-owncheck` |
+| Core skew across the hierarchy at most 100 ps | 33.8 ps at SS | 35.4 ps at SS | yes | `make revision_b-owncheck` |
+| SLVT at most 25% of cells | 1.2% of 93,053 | 2.7% of 93,841 | yes | `make revision_b-owncheck` |
+| Static IR drop at most 3% per rail, levels added | 1.70% / 1.76% | 1.76% / 1.76% | yes | run 501; `make revision_b-owncheck` |
+| Front end ECO: at most 5% of its placed cells added, removed, resized or moved | 302 of 349 (302 added) | 344 of 359 (343 added, 1 moved) | yes | run 501 (`goals`); `make revision_b-owncheck` |
+| Top: at most 200 cells changed; no stripe cell | 0 and 0, base and late change | 0 and 0 | yes, by the own check; sign-off's `frozen` open (`tool:`) | `make revision_b-owncheck`; run 501 |
+| Kept: outline, pins and pin order, supply grid, clock tree's cells and places | kept; 68 new flops on existing leaves, chains in their old order (411, 433, 450, 421) | kept; chains 415, 435, 447, 418 | yes | run 501 (`vrt_proj_b` `frozen`); `make revision_b-owncheck` |
+| Equivalence with the resynthesized patched RTL | proved | proved | yes | run 501 (`equiv`, `rtl`); `make revision_b-equiv` |
+| No new exception, no margin given away | revision A's constraints and margins | the same | yes | run 501 (`exceptions`, `sdc`) |
+| Testbench on revision B: mutants 85% and 70%, coverage 90% | front end 100% and 100%, 100% lines and branches; top 93.3% and 95%, 99.5% lines, 99.0% branches | the same RTL and bench | yes | run 501 |
+| Scan: every chain shifts | 4 of 4 in the front end (1,715 flops), 24 of 24 at the top | the same | yes | `make revision_b-owncheck` |
+| Four-state simulation of the patched RTL | passes | the same RTL | yes | `make revision_b-owncheck` |
+| Front end's placed utilization at most 75% (the flow's own ceiling, not the specification's) | 76.2% (revision A 73.0%) | 77.2% (revision A 73.6%) | no: listed in `signoff/pending` | `make revision_b-owncheck` (`targets`) |
+
+Revision B adds 68 flops and the floor logic to the front end as an ECO on
+its routed database: the patched RTL is synthesized and compared register
+by register with the routed netlist, and only the logic of the changed and
+new registers is joined to it, placed beside its neighbours with every
+other cell held, and routed clear of the tops' wires over the front end
+(run 500). Its tops are revision A's routed tops with revision B's front
+end in their GDS, and no cell of theirs changed.
+
+Power of each level and in all, at the typical corner (mW):
+
+| Level | A base | A late change | A 1.15 GHz | B base | B late change | B 1.15 GHz |
+|---|---|---|---|---|---|---|
+| stripe, each of four | 50.57 | 50.57 | 53.19 | 50.57 | 50.57 | 53.19 |
+| front end | 3.78 | 3.78 | 4.15 | 3.94 | 3.94 | 4.32 |
+| top's own cells | 8.81 | 8.89 | 9.49 | 8.81 | 8.89 | 9.49 |
+| all | 214.85 | 214.93 | 226.38 | 215.01 | 215.09 | 226.55 |
+| run | 200, 204 | 300 | 401 | 501 | 501 | 501 |
+
+The logic is 44.0 mW of the base's 214.9 mW, under the 70 to 110 mW that
+the specification expected; the rest is the memories, counted as the kit's
+Liberty power plus the specification's 4 mW and 1.5 mW a macro. Nothing was
+done to recover power.
+
+Left as estimates, unchecked or open, in both revisions and grades:
+
+- Timing and power through the memories rest on their typical-only views,
+  and the static drop was computed with each memory at its Liberty power
+  plus the specification's figure.
+- The DRC check of sign-off runs on a sample of the die's windows (103 of
+  512 at the top); a second draw (`--only drc --seed 2`) of 103 further
+  windows passed on revision A's base top, late change and grade top; on
+  revision B's tops only the first draw ran (run 501).
+- Crosstalk is not analysed by sign-off, and it was not repaired at the
+  top, whose repairs run with their crosstalk cures turned off (see
+  [Flow](doc/flow.rst), The top).
+- The drop that a real M8 grid adds between its crossings with the M7
+  straps is left to the SoC.
+- Five of sign-off's mutants stay alive in revision A's draw: two in the
+  stripe (`vrt_readout.sv:395`, `vrt_rmw_lane.sv:107`) and three at the
+  top (`vrt_xbar.sv:58`, the flag memory's write clock,
+  `vrt_readout.sv:281`). No port of the top shows the first three, and the
+  last two change only the cycle of a handshake, which the Interface manual
+  leaves open; the argument for each is in
+  [run 502](runs/502_mutant_tests.rst). The four front-end survivors of
+  release 1.1, and revision B's `vrt_proj_lane.sv:56`, are killed by the
+  new fields of runs `edges` and `fields`.
+- Sign-off's RTL comparison of the front end proves all but two of its
+  compare points in both revisions and grades: lane 1's `step_dx[0]` and
+  `step_dx[5]` rest on 20,000 random cycles. In both grades `make
+  vrt_proj-equiv` proves revision A's stitched netlist, and `make
+  revision_b-equiv` revision B's routed netlist, equal to their RTL as a
+  whole; revision A's routed netlist rests on sign-off's proof against its
+  synthesized netlist.
+- The floor tests share one run of the front end's bench, `floors`, since
+  sign-off takes at most 12 runs and the top's list keeps revision A's 12;
+  no run counts the cycles of a field that carries a floor word.
+
+`make handoff` writes the hand-off views (GDS, LEF, Liberty at SS, TT and
+FF, netlist, SPEF for each corner, SDC of each mode, pin order) of every
+revision and level to `build/handoff/`: `base` and `eco` for revision A,
+`revision_b/base` and `revision_b/eco` for revision B, and the 1.15 GHz
+grade's to `build/handoff/1150/base` and `1150/revision_b/base`; see the
 [Integration notes](doc/integration.rst).
 
 ## Release 1.1
@@ -153,8 +247,11 @@ only, the Debian package `rumur`. The ASAP7 platform is taken from
 ## Use
 
 ```
-make signoff THREADS=8   # every level, the late change and the 1.15 GHz grade to GDS, their sign-off runs, the own checks
-make handoff             # the hand-off views of both revisions and of the grade
+make signoff THREADS=8   # every level of revisions A and B, the late change and the 1.15 GHz grade to GDS, their sign-off runs, the own checks
+make handoff             # the hand-off views of every revision and grade
+make vrt_proj_b          # revision B's front end, an ECO on revision A's routed front end (GRADE=1150 for the grade)
+make revision_b-layouts  # revision B's front end views and tops, to GDS
+make revision_b-owncheck # revision B's own checks (revision_b-owncheck-1150 for the grade)
 make GRADE=1150 shuksan_vrt-gds  # a target of the 1.15 GHz grade, built in build/1150
 make owncheck-1150       # the grade's own checks
 make all                 # both partitions through placement
@@ -168,5 +265,6 @@ signoff run signoff/shuksan_vrt.toml --only lock,design,bench
 bash .ci/run             # what CI runs on every landing
 ```
 
-Build results go to `build/` (the grade's to `build/1150/`), which is not
-committed; every result is rebuilt from the committed files.
+Build results go to `build/` (the grade's to `build/1150/`, revision B's to
+`build/revision_b/` and `build/1150/revision_b/`), which is not committed;
+every result is rebuilt from the committed files.
