@@ -252,6 +252,8 @@ make handoff             # the hand-off views of every revision and grade
 make vrt_proj_b          # revision B's front end, an ECO on revision A's routed front end (GRADE=1150 for the grade)
 make revision_b-layouts  # revision B's front end views and tops, to GDS
 make revision_b-owncheck # revision B's own checks (revision_b-owncheck-1150 for the grade)
+make revision_b-equiv    # revision B's routed front end proven equal to the patched RTL
+make revision_b-pictures # the front end with the ECO's cells marked, in doc/images/revision_b
 make GRADE=1150 shuksan_vrt-gds  # a target of the 1.15 GHz grade, built in build/1150
 make owncheck-1150       # the grade's own checks
 make all                 # both partitions through placement
