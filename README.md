@@ -55,6 +55,11 @@ both grades but one: the front end's placed utilization after the ECO,
 and routed with no violation). For these reasons there is no release 1.2:
 the release bars fail any open item.
 
+CI (`.ci/run` in a fresh clone, empty `HOME`) passed 11 of 11 steps in 19
+minutes at commit 4274168, revision B's bench on its RTL among them. `make
+handoff` wrote every revision's and grade's views from the layouts of run
+501.
+
 | Level | Revision | Verdict | Setup WNS | Hold WNS | Placed cells | IR drop VDD / VSS | Power | Run |
 |---|---|---|---|---|---|---|---|---|
 | `vrt_stripe` (four copies) | A and B | SIGNOFF PASS | +12.5 ps | +14.8 ps | 15,628 and 6 macros | 0.44% / 0.47% | 50.6 mW | 200 |
