@@ -304,6 +304,28 @@ revision_b-pictures: $(REVISION_B_FRONT)/$(final_DB).def $(REVISION_B_START)/$(f
 	$(PYTHON_EXE) flow/scripts/picture.py > $(REVISION_B)/pictures/vrt_proj.log 2>&1 || { tail -5 $(REVISION_B)/pictures/vrt_proj.log; exit 1; }
 	@grep "^marked\|^wrote" $(REVISION_B)/pictures/vrt_proj.log
 
+# Trials at the front end's placed utilization within the ECO's budget,
+# each on the edit stage's database and judged at global route, and the
+# lowest figure that the budget allows. They leave the ECO as it is.
+REVISION_B_TRIALS := $(REVISION_B)/area_trials
+.PHONY: revision_b-area-trials
+revision_b-area-trials: $(REVISION_B_FRONT)/7_1_eco_edit.odb
+	@mkdir -p $(REVISION_B_TRIALS)
+	@for trial in 1 2 3; do \
+	  $(REVISION_B_RUN) BUILD_DIR=$(REVISION_B_TRIALS) IN_DB=$< OUT_DB=$(REVISION_B_TRIALS)/trial_$$trial.odb \
+	  TRIAL=$$trial START_DEF=$(REVISION_B_START)/$(final_DB).def \
+	  $(PNR_RUN) $(PNR_LOG) $(REVISION_B_TRIALS)/trial_$$trial.log eco/revision_b/area_trial.tcl > /dev/null \
+	    || { tail -20 $(REVISION_B_TRIALS)/trial_$$trial.log; exit 1; }; \
+	  grep -E '^trial|^slew' $(REVISION_B_TRIALS)/trial_$$trial.log; \
+	done
+	@$(PYTHON_EXE) eco/revision_b/area_bound.py --start $(REVISION_B_START)/$(final_DB).def \
+	  --final $(REVISION_B_FRONT)/$(final_DB).def --lef $(REVISION_B_CELL_LEFS)
+ifeq ($(GRADE),)
+.PHONY: $(addprefix revision_b-area-trials-,$(GRADES))
+$(addprefix revision_b-area-trials-,$(GRADES)): revision_b-area-trials-%:
+	$(MAKE) --no-print-directory GRADE=$* BUILD=$(BUILD)/$* BASE_BUILD=$(BUILD) revision_b-area-trials
+endif
+
 # Revision B's hand-off views: its front end and tops, with the stripes
 # handed on from revision A's. Its late change is made on its base, so it
 # hands on the base's front end.
