@@ -60,3 +60,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 501,shuksan_vrt_b,sign-off fails frozen and goals only (tool),61.3,0.0,12.3,0,0,3899.8
 501,shuksan_vrt_eco_b,sign-off fails frozen and goals only (tool),32.5,0.0,12.6,0,0,3877.1
 501,shuksan_vrt_1150_b,sign-off fails frozen and goals only (tool),91.7,0.0,11.1,0,0,3968.8
+503,vrt_proj_b,global route (area trial 1),30.5,0.0,10.1,-,-,1183.2
+503,vrt_proj_b,global route (area trial 2),30.7,0.0,10.1,-,-,1180.7
+503,vrt_proj_b,global route (area trial 3),30.5,0.0,10.1,-,-,1179.2
+503,vrt_proj_1150_b,global route (area trial 1),12.7,0.0,12.0,-,-,1194.7
+503,vrt_proj_1150_b,global route (area trial 2),16.1,0.0,12.0,-,-,1192.7
+503,vrt_proj_1150_b,global route (area trial 3),12.7,0.0,12.0,-,-,1192.4
