@@ -186,6 +186,8 @@ endef
 $(eval $(call revision_b_top,$(REVISION_B)/shuksan_vrt,flow/scripts/final.tcl,$(BUILD)/shuksan_vrt,))
 REVISION_B_TOPS := $(REVISION_B)/shuksan_vrt
 ifeq ($(GRADE),)
+$(ECO_SDC_DIR)/shuksan_vrt_func.sdc: $(ECO_SDC_DIR)/.patched
+	@test -f $@
 $(eval $(call revision_b_top,$(REVISION_B)/shuksan_vrt_eco,eco/final.tcl,$(ECO_DIR),$(ECO_SDC_DIR)/shuksan_vrt_func.sdc $(ECO_SDC_DIR)/.patched))
 REVISION_B_TOPS += $(REVISION_B)/shuksan_vrt_eco
 endif
