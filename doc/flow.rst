@@ -263,6 +263,17 @@ proof of the routed front end's netlist equal to the patched RTL
 four-state check of the patched RTL. ``make revision_b-pictures`` draws the front end with the
 ECO's cells marked in ``doc/images/revision_b/``.
 
+``make revision_b-area-trials`` (``revision_b-area-trials-1150``) writes
+three trials at the front end's placed utilization to
+``build/revision_b/area_trials/``, each from ``7_1_eco_edit.odb`` and
+judged at global route (``eco/revision_b/area_trial.tcl``). The first
+downsizes the ECO's own cells and removes its buffers, the second then
+downsizes cells of the start and the third removes buffers of the start,
+both until the cell budget is spent, and a change stands only where
+neither worst slack falls. ``eco/revision_b/area_bound.py`` then prints the
+lowest utilization that the budget allows with timing set aside. The
+trials leave the ECO's databases as they are (run 503).
+
 Continuous integration
 ----------------------
 

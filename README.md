@@ -47,13 +47,16 @@ those two checks alone; they now stand in `signoff/pending` as the
 command's own limit (`tool:`), and the budget check of `make
 revision_b-owncheck` stands in for them (0 of 200 top cells changed, every
 flop on its leaf and in its chain, partitions in place, supply wiring and
-stripes unchanged). No full run has been made with those rows, so no
-SIGNOFF OPEN verdict has been seen. Every own check of revision B passes in
-both grades but one: the front end's placed utilization after the ECO,
-76.2% in the base and 77.2% in the grade, is over the flow's own ceiling of
-75% (listed in `signoff/pending`; the ECO stayed within its 5% cell budget
-and routed with no violation). For these reasons there is no release 1.2:
-the release bars fail any open item.
+stripes unchanged). Sign-off 1.6d stops the same way, and with release
+1.1's `.odb` as the start it cannot read the database (schema 0.139
+written, 0.129 read). Every own check of revision B passes in both grades
+but one: the front end's placed utilization after the ECO, 76.2% in the
+base and 77.2% in the grade, is over the flow's own ceiling of 75%. Three
+trials within the ECO's cell budget reached 75.8% and 76.6% at best at
+global route, and with timing set aside the budget allows no less than
+75.6% and 76.3% (run 503): the 68 new scan flops alone take 24.8 of the
+31.7 um2 that the ceiling leaves. The ECO stays as routed, and the miss is
+listed in `signoff/pending` with the budget as its limit.
 
 CI (`.ci/run` in a fresh clone, empty `HOME`) passed 11 of 11 steps in 19
 minutes at commit 4274168, revision B's bench on its RTL among them. `make
@@ -125,7 +128,7 @@ table above:
 | Testbench on revision B: mutants 85% and 70%, coverage 90% | front end 100% and 100%, 100% lines and branches; top 93.3% and 95%, 99.5% lines, 99.0% branches | the same RTL and bench | yes | run 501 |
 | Scan: every chain shifts | 4 of 4 in the front end (1,715 flops), 24 of 24 at the top | the same | yes | `make revision_b-owncheck` |
 | Four-state simulation of the patched RTL | passes | the same RTL | yes | `make revision_b-owncheck` |
-| Front end's placed utilization at most 75% (the flow's own ceiling, not the specification's) | 76.2% (revision A 73.0%) | 77.2% (revision A 73.6%) | no: listed in `signoff/pending` | `make revision_b-owncheck` (`targets`) |
+| Front end's placed utilization at most 75% (the flow's own ceiling, not the specification's) | 76.2% (revision A 73.0%); best trial 75.8%, budget's bound 75.6% | 77.2% (revision A 73.6%); best trial 76.6%, bound 76.3% | no: listed in `signoff/pending` | `make revision_b-owncheck` (`targets`); run 503 |
 
 Revision B adds 68 flops and the floor logic to the front end as an ECO on
 its routed database: the patched RTL is synthesized and compared register
@@ -259,6 +262,7 @@ make revision_b-layouts  # revision B's front end views and tops, to GDS
 make revision_b-owncheck # revision B's own checks (revision_b-owncheck-1150 for the grade)
 make revision_b-equiv    # revision B's routed front end proven equal to the patched RTL
 make revision_b-pictures # the front end with the ECO's cells marked, in doc/images/revision_b
+make revision_b-area-trials  # trials at the front end's placed utilization within the ECO budget
 make GRADE=1150 shuksan_vrt-gds  # a target of the 1.15 GHz grade, built in build/1150
 make owncheck-1150       # the grade's own checks
 make all                 # both partitions through placement
