@@ -195,7 +195,6 @@ proc budget_used {} {
   tcl::mathop::+ {*}[changes]
 }
 
-set dbu [$block getDbUnitsPerMicron]
 proc placed_utilization {} {
   set cells 0
   foreach inst [$::block getInsts] {
