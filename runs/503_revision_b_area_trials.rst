@@ -23,11 +23,11 @@ Trials
 
 ``make revision_b-area-trials`` (and ``revision_b-area-trials-1150``) runs
 three trials on the edit stage's database (``7_1_eco_edit.odb``), each
-judged at global route, at commit 0c36ec8 with one thread. A change stands
-only if neither worst slack falls, at SS or FF, and no slew, load or
-fanout limit breaks; cells that drive clock or scan pins, port buffers,
-flops and clock gates of the start are left alone, since the trials do not
-time the shift mode.
+judged at global route, at commit 0c36ec8 with one thread, and again with
+the same figures at commit fbd2b94. A change stands only if neither worst
+slack falls, at SS or FF, and no slew, load or fanout limit breaks. Cells
+of the start that drive clock or scan pins, its port buffers, flops and
+clock gates are left alone, since the trials do not time the shift mode.
 
 1. The ECO's own cells at their smallest size that holds the timing, and
    its buffers for old nets with four or more new loads removed where the
