@@ -208,7 +208,8 @@ grade's to `build/handoff/1150/base` and `1150/revision_b/base`; see the
 Release 1.2 is the commit that records this section. It adds revision B,
 the vector floor, to release 1.1, whose layouts stay as they were, built
 byte-identical from the same commit. Its build and sign-off are those of
-commit 8cfb34c, from which later commits differ in documents alone: `make
+commit 8cfb34c, from which later commits differ only in documents and in
+the trial script of run 503, which no build or sign-off step reads: `make
 -j4 THREADS=4 signoff SIGNOFF_ARGS=--release` in a clean checkout gave
 SIGNOFF PASS under the release bars for `vrt_stripe`, `vrt_proj`,
 `shuksan_vrt`, `shuksan_vrt_eco` (run again alone after the kernel killed
