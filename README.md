@@ -38,8 +38,8 @@ killed for memory in the call, passed when run again alone in the same
 checkout).
 
 **Revision B: not signed off.** Its front ends are signed off; its three
-tops fail one check of the sign-off command that cannot judge them, and
-one own target is missed. The vector floor, an ECO on revision A's routed
+tops fail a check that the sign-off command cannot run on them and the
+goal that rests on it, and one own target is missed. The vector floor, an ECO on revision A's routed
 front end of each grade, gives SIGNOFF PASS for the front end of both
 grades under the release bars, within its cell budgets (run 504). The
 three tops of revision B (base, late change, 1.15 GHz grade) pass every
@@ -53,9 +53,9 @@ the database (schema 0.139 written, 0.129 read). Both checks stand in
 check of `make revision_b-owncheck` stands in for them (0 of 200 top cells
 changed, every flop on its leaf and in its chain, partitions in place,
 supply wiring and stripes unchanged). Runs 501 and 504 end SIGNOFF FAIL on
-those two checks alone, the second under the release bars, which let no
-open item stand; no run without them has been made since the rows were
-written, so no SIGNOFF OPEN verdict has been seen. Every own check of
+those two checks alone, 501 before the rows were written and 504 under
+the release bars, which let no open item stand; no SIGNOFF OPEN verdict
+has been seen. Every own check of
 revision B passes in both grades but one: the front end's placed
 utilization after the ECO, 76.2% in the base and 77.2% in the grade, is
 over the flow's own ceiling of 75%. Three trials within the ECO's cell
