@@ -72,6 +72,20 @@ and passed in 38 minutes with run 501's figures (+32.5 ps, +12.6 ps,
 
   SIGNOFF PASS shuksan_vrt_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
+Without the release bars
+------------------------
+
+The three tops of revision B were then run without the release bars in
+the working build at commit 583c124 (the same layouts, ``-j 5`` each, own
+``--out``), to see the verdict with the open items listed. All three gave
+SIGNOFF OPEN, with the figures above::
+
+  SIGNOFF OPEN shuksan_vrt_b (not signed off): 29 passed; open: frozen, goals; not applicable: antenna, rebuilt, faults
+  SIGNOFF OPEN shuksan_vrt_eco_b (not signed off): 29 passed; open: frozen, goals; not applicable: antenna, rebuilt, faults
+  SIGNOFF OPEN shuksan_vrt_1150_b (not signed off): 29 passed; open: frozen, goals; not applicable: antenna, rebuilt, faults
+
+Here ``lock`` compared the project with the locked limits and passed.
+
 Own checks
 ----------
 
