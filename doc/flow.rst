@@ -252,7 +252,13 @@ Revision B's tops (``make revision_b-layouts``) are revision A's routed
 tops, the base and the late change in the base grade and the base in the
 1.15 GHz grade, written again by their final step with revision B's front
 end views, and merged with its GDS. ``eco/revision_b/same_pins.py`` first
-checks that the front end's pins are revision A's. ``make
+checks that the front end's pins are revision A's. No top cell changes, so
+each top's DEF is byte-identical to release 1.1's, and sign-off's ``frozen``
+check takes a DEF start equal to the final layout for a misnamed one. The
+start of each top's check is therefore release 1.1's routed top written as
+a database (``frozen_start.odb`` beside the top, by
+``eco/revision_b/frozen_start.tcl`` in the open tool), which sign-off reads
+and compares with the final DEF. ``make
 revision_b-owncheck`` (``revision_b-owncheck-1150``) runs the budget of the
 change (5% of the front end's placed cells, 200 top cells, no stripe cell,
 the new flops on existing leaves and the chains in their old order), a scan
@@ -260,8 +266,8 @@ shift through every chain, flat timing in both modes with the skew, a
 proof of the routed front end's netlist equal to the patched RTL
 (``revision_b-equiv``, the equivalence job of ``make LEVEL-equiv`` with
 ``scan_en`` at 0), the SLVT share and the drop of the levels added, and the
-four-state check of the patched RTL. ``make revision_b-pictures`` draws the front end with the
-ECO's cells marked in ``doc/images/revision_b/``.
+four-state check of the patched RTL. ``make revision_b-pictures`` draws
+the front end with the ECO's cells marked in ``doc/images/revision_b/``.
 
 ``make revision_b-area-trials`` (``revision_b-area-trials-1150``) writes
 three trials at the front end's placed utilization to

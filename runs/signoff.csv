@@ -38,6 +38,7 @@ shuksan_vrt_1150_b,bench_lanes,2
 shuksan_vrt_1150_b,cell_area_um2,3968.81
 shuksan_vrt_1150_b,core_area_um2,50118.4
 shuksan_vrt_1150_b,die_area_um2,50632.5
+shuksan_vrt_1150_b,eco_cells_changed,0
 shuksan_vrt_1150_b,excepted_endpoints,56
 shuksan_vrt_1150_b,exceptions,11
 shuksan_vrt_1150_b,field_cycles_two_lanes,32532
@@ -55,6 +56,7 @@ shuksan_vrt_b,bench_lanes,2
 shuksan_vrt_b,cell_area_um2,3899.76
 shuksan_vrt_b,core_area_um2,50118.4
 shuksan_vrt_b,die_area_um2,50632.5
+shuksan_vrt_b,eco_cells_changed,0
 shuksan_vrt_b,excepted_endpoints,56
 shuksan_vrt_b,exceptions,11
 shuksan_vrt_b,field_cycles_two_lanes,32532
@@ -89,6 +91,7 @@ shuksan_vrt_eco_b,bench_lanes,2
 shuksan_vrt_eco_b,cell_area_um2,3877.1
 shuksan_vrt_eco_b,core_area_um2,50118.4
 shuksan_vrt_eco_b,die_area_um2,50632.5
+shuksan_vrt_eco_b,eco_cells_changed,0
 shuksan_vrt_eco_b,excepted_endpoints,56
 shuksan_vrt_eco_b,exceptions,11
 shuksan_vrt_eco_b,field_cycles_two_lanes,32532

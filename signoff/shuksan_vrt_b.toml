@@ -69,8 +69,11 @@ reason = "scan flops are swapped in and stitched after placement"
 # Revision B's top is revision A's routed top, timed with revision B's front
 # end views. Its own cells may change only for boundary repair, at most 200
 # of them; the goal bounds what sign-off counts.
+# The start is release 1.1's routed top, build/shuksan_vrt/6_final.def, written as a
+# database by make revision_b-layouts, since the final DEF is
+# byte-identical to it.
 [frozen]
-start = "build/shuksan_vrt/6_final.def"
+start = "build/revision_b/shuksan_vrt/frozen_start.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "revision B changes the front end only"
 

@@ -162,6 +162,15 @@ $(REVISION_B)/pins.txt: eco/revision_b/same_pins.py $(SHUKSAN_VIEW_DIR)/vrt_proj
 	  || { cat $@.new; exit 1; }
 	mv $@.new $@
 
+# The start of each top's frozen check is release 1.1's routed top. Its
+# DEF is byte-identical to revision B's top, since no top cell changes,
+# and sign-off stops on a start that is the final layout itself. It reads
+# the start as a database, written from that DEF by the open tool, whose
+# schema sign-off reads (the router's databases carry a newer one).
+REVISION_B_START_LEFS := $(foreach partition,vrt_stripe vrt_proj,$(SHUKSAN_VIEW_DIR)/$(partition).lef)
+REVISION_B_START_DB_RUN := openroad -no_init -no_splash -exit
+REVISION_B_START_DB_VERSION := $(shell openroad -version 2>/dev/null)
+
 # a top: folder, script, start folder, constraints
 define revision_b_top
 $(1)/.final.sum: $(2) $(3)/$(final_DB).odb $(REVISION_B)/pins.txt $(REVISION_B_TOP_VIEW_FILES) \
@@ -182,6 +191,13 @@ $(1)/$(final_DB).gds: $(1)/.gds.sum
 	PLATFORM_DIR=$(PLATFORM_DIR) TOP=shuksan_vrt DEF=$$(@D)/$(final_DB).def GDS=$$@ \
 	PARTITION_LEFS='$(REVISION_B_PARTITION_LEFS)' PARTITION_GDS='$(REVISION_B_PARTITION_GDS)' \
 	$(PYTHON_EXE) flow/shuksan_vrt/gds.py > $$(@D)/$(final_DB)_gds.log 2>&1 || { tail -20 $$(@D)/$(final_DB)_gds.log; exit 1; }
+
+$(1)/.frozen_start.sum: eco/revision_b/frozen_start.tcl $(3)/$(final_DB).def $(REVISION_B_START_LEFS) FORCE
+	$$(call revision_b_checksum,'$$(REVISION_B_START_DB_VERSION)')
+
+$(1)/frozen_start.odb: $(1)/.frozen_start.sum
+	PLATFORM_DIR=$(PLATFORM_DIR) START_DEF=$(3)/$(final_DB).def VIEW_LEFS='$(REVISION_B_START_LEFS)' OUT_DB=$$@ \
+	$(REVISION_B_START_DB_RUN) eco/revision_b/frozen_start.tcl > $(1)/frozen_start.log 2>&1 || { tail -20 $(1)/frozen_start.log; exit 1; }
 endef
 $(eval $(call revision_b_top,$(REVISION_B)/shuksan_vrt,flow/scripts/final.tcl,$(BUILD)/shuksan_vrt,))
 REVISION_B_TOPS := $(REVISION_B)/shuksan_vrt
@@ -194,7 +210,7 @@ endif
 
 .PHONY: revision_b revision_b-layouts
 revision_b: $(foreach top,$(REVISION_B_TOPS),$(top)/$(final_DB).odb)
-revision_b-layouts: $(REVISION_B_FRONT_VIEWS) $(REVISION_B_FRONT)/$(final_DB).gds $(foreach top,$(REVISION_B_TOPS),$(top)/$(final_DB).gds)
+revision_b-layouts: $(REVISION_B_FRONT_VIEWS) $(REVISION_B_FRONT)/$(final_DB).gds $(foreach top,$(REVISION_B_TOPS),$(top)/$(final_DB).gds $(top)/frozen_start.odb)
 
 .PRECIOUS: $(REVISION_B_FRONT)/%.odb $(REVISION_B_FRONT)/%.sum $(REVISION_B_FRONT)/patch.txt $(REVISION_B_FRONT)/1_synth.v
 
