@@ -210,9 +210,10 @@ ci: $(BUILD)/$(CI_LEVEL)/equiv/passed
 
 # Sign-off of every level from its layout: the partitions first, side by
 # side, since the top takes each partition's power and verdict from its own
-# run, then the tops of revision A side by side, then those of revision B,
-# then the project's own checks. Only SIGNOFF PASS at every level and a pass of every own check
-# make it pass. SIGNOFF_ARGS=--release applies the release bars.
+# run, then the tops of revision A, then those of revision B, then the
+# project's own checks (scripts/signoff_groups.sh). Only SIGNOFF PASS at
+# every level and a pass of every own check make it pass.
+# SIGNOFF_ARGS=--release applies the release bars.
 SIGNOFF_FIRST += vrt_stripe vrt_proj
 SIGNOFF_THEN += shuksan_vrt
 LAYOUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(final_DB).gds) \
@@ -242,20 +243,16 @@ endif
 SIGNOFF_OWN_CHECKS += owncheck fourstate
 SIGNOFF_JOBS ?= 7
 SIGNOFF_ARGS ?=
+# Partitions run six at once and tops two at once: three tops at once,
+# with nothing beside them, took more than the build machine's 47 GB, and
+# the kernel killed one (run 505).
+SIGNOFF_PARTITIONS_AT_ONCE ?= 6
+SIGNOFF_TOPS_AT_ONCE ?= 2
 .PHONY: signoff
 signoff: $$(SIGNOFF_LAYOUTS)
 	@status=0; \
-	for group in '$(SIGNOFF_FIRST)' '$(SIGNOFF_THEN)' '$(SIGNOFF_LAST)'; do \
-	  for config in $$group; do \
-	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_$$config.log 2>&1 & \
-	  done; \
-	  wait; \
-	  for config in $$group; do \
-	    verdict=$$(tail -1 $(BUILD)/signoff_$$config.log); \
-	    echo "$$config: $$verdict"; \
-	    case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
-	  done; \
-	done; \
+	scripts/signoff_groups.sh $(BUILD) $(SIGNOFF_JOBS) '$(SIGNOFF_ARGS)' '$(SIGNOFF_PARTITIONS_AT_ONCE):$(SIGNOFF_FIRST)' \
+	  '$(SIGNOFF_TOPS_AT_ONCE):$(SIGNOFF_THEN)' '$(SIGNOFF_TOPS_AT_ONCE):$(SIGNOFF_LAST)' || status=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \

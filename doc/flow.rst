@@ -166,15 +166,19 @@ Sign-off
 --------
 
 ``make signoff`` builds every level to GDS and runs the sign-off command on
-each configuration in ``signoff/``: the two partitions side by side first,
-since the top takes each partition's power and verdict from the partition's
-own run under ``build/signoff/``, then the top and the late change side by
-side. The 1.15 GHz grade's partitions run beside the base's, and its top
-beside the base's top. The project's own checks follow (``make owncheck``,
-``make owncheck-1150`` for the grade, and ``make fourstate``, which covers
-both grades, since they share the RTL). It passes only when every run ends in SIGNOFF PASS and every
-own check passes. ``SIGNOFF_ARGS=--release`` applies the release bars, and
-``SIGNOFF_JOBS`` (default 7) sets the cores of each run.
+each configuration in ``signoff/`` (``scripts/signoff_groups.sh``): the
+partitions of both revisions and grades first, six at once, since a top
+takes each partition's power and verdict from the partition's own run
+under ``build/signoff/``, then revision A's tops (base, late change,
+1.15 GHz grade), then revision B's, each group two at once. Three tops at
+once took more than the build machine's 47 GB and the kernel killed one
+(run 505); ``SIGNOFF_TOPS_AT_ONCE`` and ``SIGNOFF_PARTITIONS_AT_ONCE`` set
+the counts. The project's own checks follow (``make owncheck``, ``make
+owncheck-1150`` for the grade, ``make fourstate``, which covers both
+grades, since they share the RTL, and revision B's). It passes only when
+every run ends in SIGNOFF PASS and every own check passes.
+``SIGNOFF_ARGS=--release`` applies the release bars, and ``SIGNOFF_JOBS``
+(default 7) sets the cores of each run.
 
 Late change
 -----------
