@@ -67,3 +67,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 503,vrt_proj_1150_b,global route (area trial 2),16.1,0.0,12.0,-,-,1192.7
 503,vrt_proj_1150_b,global route (area trial 3),12.7,0.0,12.0,-,-,1192.4
 504,all levels of both revisions and grades,make signoff from a clean checkout with the release bars; revision B's tops fail frozen and goals only (tool),12.5,0.0,9.5,0,0,-
+505,all levels of both revisions and grades,make signoff from a clean checkout with the release bars; all twelve SIGNOFF PASS (revision B base top run again alone after an out-of-memory kill),12.5,0.0,9.5,0,0,-

@@ -21,54 +21,42 @@ The figures below come from the sign-off runs recorded under [runs/](runs/)
 and from the project's own checks. Revision A's layouts are those of
 release 1.1 (base from commit c9dc946, runs 200 and 204; late change from
 commit ea79282, run 300; 1.15 GHz grade from commit 7acb2bf, run 401), all
-rebuilt byte-identical since (runs 402, 500, 501 and 504). Revision A uses
-the RTL of commit e80d424, and revision B that RTL with the patch in
-[eco/revision_b/](eco/revision_b/). Revision B's layouts are those of
-commit 622ae15 (runs 500 and 501), rebuilt byte-identical at commit
-8cfb34c (run 504). Timing and power through the SRAMs rest on their
-typical-only views and the specification's macro power, so those figures
-are estimates.
+rebuilt byte-identical since (runs 402, 500, 501, 504 and 505). Revision
+A uses the RTL of commit e80d424, and revision B that RTL with the patch
+in [eco/revision_b/](eco/revision_b/). Revision B's layouts are those of
+commit 622ae15 (runs 500 and 501), rebuilt byte-identical at commits
+8cfb34c (run 504) and 81fac5f (run 505). Timing and power through the
+SRAMs rest on their typical-only views and the specification's macro
+power, so those figures are estimates.
 
 **Revision A, base, late change and 1.15 GHz grade: signed off** (release
 1.1). Every level gives SIGNOFF PASS and every own check passes. Its bench
-gained the tests of run 502; its RTL and layouts are unchanged. Run 504,
+gained the tests of run 502; its RTL and layouts are unchanged. Run 505,
 `make signoff` with the release bars from a clean checkout of commit
-8cfb34c, passed all seven configurations again (the late change's run,
-killed for memory in the call, passed when run again alone in the same
-checkout).
+81fac5f, passed all seven configurations again.
 
-**Revision B: not signed off.** Its front ends are signed off; its three
-tops fail a check that the sign-off command cannot run on them and the
-goal that rests on it, and one own target is missed. The vector floor, an ECO on revision A's routed
-front end of each grade, gives SIGNOFF PASS for the front end of both
-grades under the release bars, within its cell budgets (run 504). The
-three tops of revision B (base, late change, 1.15 GHz grade) pass every
-check but `frozen`, which stops with "frozen.start is the final layout
-itself", and `goals`, whose ECO cell count needs `frozen`'s figures: no
-cell of a top changed, so each top's DEF is byte-identical to revision
-A's, and the command takes that for a misnamed start. Sign-off 1.6d stops
-the same way, and with release 1.1's `.odb` as the start it cannot read
-the database (schema 0.139 written, 0.129 read). Both checks stand in
-`signoff/pending` as the command's own limit (`tool:`), and the budget
-check of `make revision_b-owncheck` stands in for them (0 of 200 top cells
-changed, every flop on its leaf and in its chain, partitions in place,
-supply wiring and stripes unchanged). With those rows, each of the three
-tops gives SIGNOFF OPEN (29 passed; open: frozen, goals), and SIGNOFF FAIL
-on the same two checks alone under the release bars, which let no open
-item stand (run 504). Every own check of
-revision B passes in both grades but one: the front end's placed
-utilization after the ECO, 76.2% in the base and 77.2% in the grade, is
-over the flow's own ceiling of 75%. Three trials within the ECO's cell
-budget reached 75.8% and 76.6% at best at global route, and with timing
-set aside the budget allows no less than 75.6% and 76.3% (run 503): the 68
-new scan flops alone take 24.8 of the 31.7 um2 that the ceiling leaves.
-The ECO stays as routed, and the miss is listed in `signoff/pending` with
-the budget as its limit.
+**Revision B: signed off, with one own target missed.** The vector
+floor, an ECO on revision A's routed front end of each grade, and the
+three tops that take it (base, late change, 1.15 GHz grade) give SIGNOFF
+PASS under the release bars (run 505), within the ECO's cell budgets: 302
+of 349 and 344 of 359 front-end cells, 0 of 200 at each top. No top cell
+changed, so each top's DEF is byte-identical to revision A's; sign-off's
+`frozen` check takes release 1.1's routed top as a database written from
+that DEF, since it stops on a DEF start equal to the final layout and
+cannot read the router's database schema (runs 501, 504), and finds 0
+changes in all seven kinds it holds. Every own check of revision B passes
+in both grades but one: the front end's placed utilization after the ECO,
+76.2% in the base and 77.2% in the grade, is over the flow's own ceiling
+of 75%. Three trials within the ECO's cell budget reached 75.8% and 76.6%
+at best at global route, and with timing set aside the budget allows no
+less than 75.6% and 76.3% (run 503): the 68 new scan flops alone take
+24.8 of the 31.7 um2 that the ceiling leaves. The ECO stays as routed,
+and the miss is listed in `signoff/pending` with the budget as its limit.
 
 CI (`.ci/run` in a fresh clone, empty `HOME`) passed 11 of 11 steps in 18
 minutes at commit ebc9236, revision B's bench on its RTL among them. `make
 handoff` wrote every revision's and grade's views from the layouts of run
-501, which run 504 rebuilt byte-identical.
+501, which runs 504 and 505 rebuilt byte-identical.
 
 | Level | Revision | Verdict | Setup WNS | Hold WNS | Placed cells | IR drop VDD / VSS | Power | Run |
 |---|---|---|---|---|---|---|---|---|
@@ -76,14 +64,14 @@ handoff` wrote every revision's and grade's views from the layouts of run
 | `vrt_proj` | A | SIGNOFF PASS | +39.9 ps | +12.9 ps | 6,996 | 0.11% / 0.11% | 3.78 mW | 200 |
 | `shuksan_vrt` (partitions by their views) | A | SIGNOFF PASS | +61.3 ps | +12.3 ps | 23,243 | 1.26% / 1.29% | 214.9 mW | 204 |
 | `shuksan_vrt_eco` (the late change) | A | SIGNOFF PASS | +32.5 ps | +12.6 ps | 22,919 | 1.26% / 1.29% | 214.9 mW | 300 |
-| `vrt_proj_b` | B | SIGNOFF PASS | +39.2 ps | +9.5 ps | 7,298 | 0.12% / 0.12% | 3.94 mW | 501, 504 |
-| `shuksan_vrt_b` | B | SIGNOFF OPEN (`frozen`, `goals`: `tool:`) | +61.3 ps | +12.3 ps | 23,243 | 1.26% / 1.29% | 215.0 mW | 501, 504 |
-| `shuksan_vrt_eco_b` | B | SIGNOFF OPEN (`frozen`, `goals`: `tool:`) | +32.5 ps | +12.6 ps | 22,919 | 1.26% / 1.29% | 215.1 mW | 501, 504 |
+| `vrt_proj_b` | B | SIGNOFF PASS | +39.2 ps | +9.5 ps | 7,298 | 0.12% / 0.12% | 3.94 mW | 501, 505 |
+| `shuksan_vrt_b` | B | SIGNOFF PASS | +61.3 ps | +12.3 ps | 23,243 | 1.26% / 1.29% | 215.0 mW | 501, 505 |
+| `shuksan_vrt_eco_b` | B | SIGNOFF PASS | +32.5 ps | +12.6 ps | 22,919 | 1.26% / 1.29% | 215.1 mW | 501, 505 |
 | `vrt_stripe_1150` | A and B | SIGNOFF PASS | +15.6 ps | +11.4 ps | 15,545 and 6 macros | 0.44% / 0.40% | 53.2 mW | 401 |
 | `vrt_proj_1150` | A | SIGNOFF PASS | +22.6 ps | +13.8 ps | 7,186 | 0.15% / 0.13% | 4.15 mW | 401 |
 | `shuksan_vrt_1150` | A | SIGNOFF PASS | +91.7 ps | +11.1 ps | 24,132 | 1.32% / 1.35% | 226.4 mW | 401 |
-| `vrt_proj_1150_b` | B | SIGNOFF PASS | +21.0 ps | +12.8 ps | 7,529 | 0.15% / 0.14% | 4.32 mW | 501, 504 |
-| `shuksan_vrt_1150_b` | B | SIGNOFF OPEN (`frozen`, `goals`: `tool:`) | +91.7 ps | +11.1 ps | 24,132 | 1.32% / 1.35% | 226.6 mW | 501, 504 |
+| `vrt_proj_1150_b` | B | SIGNOFF PASS | +21.0 ps | +12.8 ps | 7,529 | 0.15% / 0.14% | 4.32 mW | 501, 505 |
+| `shuksan_vrt_1150_b` | B | SIGNOFF PASS | +91.7 ps | +11.1 ps | 24,132 | 1.32% / 1.35% | 226.6 mW | 501, 505 |
 
 Power is sign-off's, at the typical corner on the bench's `workload` run.
 A top's figure is the whole block: its own cells plus each partition's
@@ -128,7 +116,7 @@ table above:
 | SLVT at most 25% of cells | 1.2% of 93,053 | 2.7% of 93,841 | yes | `make revision_b-owncheck` |
 | Static IR drop at most 3% per rail, levels added | 1.70% / 1.76% | 1.76% / 1.76% | yes | run 501; `make revision_b-owncheck` |
 | Front end ECO: at most 5% of its placed cells added, removed, resized or moved | 302 of 349 (302 added) | 344 of 359 (343 added, 1 moved) | yes | run 501 (`goals`); `make revision_b-owncheck` |
-| Top: at most 200 cells changed; no stripe cell | 0 and 0, base and late change | 0 and 0 | yes, by the own check; sign-off's `frozen` open (`tool:`) | `make revision_b-owncheck`; run 501 |
+| Top: at most 200 cells changed; no stripe cell | 0 and 0, base and late change | 0 and 0 | yes | run 505 (`frozen`, `goals`); `make revision_b-owncheck` |
 | Kept: outline, pins and pin order, supply grid, clock tree's cells and places | kept; 68 new flops on existing leaves, chains in their old order (411, 433, 450, 421) | kept; chains 415, 435, 447, 418 | yes | run 501 (`vrt_proj_b` `frozen`); `make revision_b-owncheck` |
 | Equivalence with the resynthesized patched RTL | proved | proved | yes | run 501 (`equiv`, `rtl`); `make revision_b-equiv` |
 | No new exception, no margin given away | revision A's constraints and margins | the same | yes | run 501 (`exceptions`, `sdc`) |
@@ -168,8 +156,8 @@ Left as estimates, unchecked or open, in both revisions and grades:
 - The DRC check of sign-off runs on a sample of the die's windows (103 of
   512 at the top); a second draw (`--only drc --seed 2`) of 103 further
   windows passed on revision A's base top, late change and grade top; on
-  revision B's tops only the first draw ran (runs 501 and 504), since a
-  second, started beside run 504, was stopped unread after 33 of its 103
+  revision B's tops only the first draw ran (runs 501, 504 and 505), since
+  a second, started beside run 504, was stopped unread after 33 of its 103
   windows.
 - Crosstalk is not analysed by sign-off, and it was not repaired at the
   top, whose repairs run with their crosstalk cures turned off (see
@@ -203,32 +191,31 @@ revision and level to `build/handoff/`: `base` and `eco` for revision A,
 grade's to `build/handoff/1150/base` and `1150/revision_b/base`; see the
 [Integration notes](doc/integration.rst).
 
-## Release 1.2 (not signed off)
+## Release 1.2
 
 Release 1.2 is the commit that records this section. It adds revision B,
 the vector floor, to release 1.1, whose layouts stay as they were, built
 byte-identical from the same commit. Its build and sign-off are those of
-commit 8cfb34c, from which later commits differ only in documents and in
-the trial script of run 503, which no build or sign-off step reads: `make
--j4 THREADS=4 signoff SIGNOFF_ARGS=--release` in a clean checkout gave
-SIGNOFF PASS under the release bars for `vrt_stripe`, `vrt_proj`,
-`shuksan_vrt`, `shuksan_vrt_eco` (run again alone after the kernel killed
-it for memory), `vrt_stripe_1150`, `vrt_proj_1150`, `shuksan_vrt_1150`,
-`vrt_proj_b` and `vrt_proj_1150_b`, and SIGNOFF FAIL for `shuksan_vrt_b`,
-`shuksan_vrt_eco_b` and `shuksan_vrt_1150_b` on `frozen` and `goals`
-alone, which give SIGNOFF OPEN without the release bars. Every own check of both revisions and grades passed but revision
-B's placed utilization of the front end (run 504). Revision B is therefore
-not signed off, and ships from its best routed databases with these items
-open in `signoff/pending`: the two checks of each of its tops, which the
-sign-off command cannot run on a top that did not change (`tool:`, with
-the budget check standing in), and the utilization, which three trials and
-the budget's bound show out of reach within the ECO's cell budget (run
-503). Revision A stays signed off as in release 1.1. Left as estimates or
-unchecked, in both revisions and grades: timing and power through the
-memories (typical-only views), DRC outside the sampled windows (one draw
-on revision B's tops), crosstalk, the drop that a real M8 grid adds
-between its crossings with the M7 straps, and the mutants that the bench
-leaves alive.
+commit 81fac5f (run 505): `make -j4 THREADS=4 signoff
+SIGNOFF_ARGS=--release` in a clean checkout gave SIGNOFF PASS under the
+release bars for all twelve configurations, `vrt_stripe`, `vrt_proj`,
+`shuksan_vrt`, `shuksan_vrt_eco`, `vrt_stripe_1150`, `vrt_proj_1150`,
+`shuksan_vrt_1150`, `vrt_proj_b`, `vrt_proj_1150_b`, `shuksan_vrt_b`,
+`shuksan_vrt_eco_b` and `shuksan_vrt_1150_b`. The call ran revision B's
+three tops at once and the kernel killed the base's for memory;
+`signoff run signoff/shuksan_vrt_b.toml -j 7 --release` then passed alone
+in the same checkout. Commit 8e9053d caps make signoff at two tops at
+once; later commits differ from 81fac5f only in that cap and in documents.
+Every own check of both revisions and grades passed but revision B's
+placed utilization of the front end (76.2% and 77.2% against the flow's
+own 75%), a target missed after three trials, with the ECO's cell budget
+as its limit (run 503), and listed in `signoff/pending`. Revision A stays
+signed off as in release 1.1. Left as estimates or unchecked, in both
+revisions and grades: timing and power through the memories
+(typical-only views), DRC outside the sampled windows (one draw on
+revision B's tops), crosstalk, the drop that a real M8 grid adds between
+its crossings with the M7 straps, and the mutants that the bench leaves
+alive.
 
 ## Release 1.1
 
