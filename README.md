@@ -54,7 +54,7 @@ less than 75.6% and 76.3% (run 503): the 68 new scan flops alone take
 and the miss is listed in `signoff/pending` with the budget as its limit.
 
 CI (`.ci/run` in a fresh clone, empty `HOME`) passed 11 of 11 steps in 18
-minutes at commit ebc9236, revision B's bench on its RTL among them. `make
+minutes at commit 8e9053d, revision B's bench on its RTL among them. `make
 handoff` wrote every revision's and grade's views from the layouts of run
 501, which runs 504 and 505 rebuilt byte-identical.
 
