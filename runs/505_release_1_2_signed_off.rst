@@ -130,10 +130,19 @@ and the four-state checks.
 
 The call ended with make's error, as it must while an own check fails.
 
-Not done
---------
+Second DRC draw
+---------------
 
-A second draw of the DRC windows on revision B's tops (``--only drc --seed
-2``) was not run: a top's sign-off takes most of the machine's memory, and
-the release run came first. DRC of those tops rests on the one draw of 103
-windows that each sign-off run makes.
+After the call, with the working build's layouts (the same DEFs and GDS),
+``signoff run signoff/NAME.toml --only drc --seed 2 -j 3`` with its own
+``--out`` ran on each of revision B's tops side by side, from 04:18 to
+04:58, beside CI for its first 16 minutes. All three passed on 103 further
+windows of 512::
+
+  shuksan_vrt_b       PASS  drc          3 of 3 items passed, 2371 s
+  shuksan_vrt_eco_b   PASS  drc          3 of 3 items passed, 2339 s
+  shuksan_vrt_1150_b  PASS  drc          3 of 3 items passed, 2314 s
+
+Each also noted the markers of the 13 rules that sign-off does not judge
+(60,749, 60,352 and 61,875), as the first draws do. The other 306 windows
+of each top were not drawn.
