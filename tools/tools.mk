@@ -24,7 +24,7 @@ EQUIV_TOOL = eqcheck
 # are taken off both designs. eqcheck refuses paths through links and
 # inputs in its own folder, so it runs in the real folder with its inputs
 # one below.
-EQUIV_DB := 3_2_scan_stitch
+EQUIV_DB := 3_3_scan_stitch
 EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
   AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
   SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
