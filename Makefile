@@ -36,16 +36,17 @@ IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 PYTHON_EXE ?= python3
 
 # stages after synthesis, in order: name, script, database
-PNR_STAGES := floorplan scan_swap pdn global_place scan_stitch repair detail_place \
+PNR_STAGES := floorplan scan_swap pdn global_place spares scan_stitch repair detail_place \
   clock_tree hold global_route detail_route route_repair fill final
 floorplan_DB := 2_1_floorplan
 scan_swap_DB := 2_2_scan_swap
 pdn_DB := 2_3_pdn
 global_place_DB := 3_1_global_place
-scan_stitch_DB := 3_2_scan_stitch
-repair_DB := 3_3_repair
-detail_place_DB := 3_4_detail_place
-report_DB := 3_5_report
+spares_DB := 3_2_spares
+scan_stitch_DB := 3_3_scan_stitch
+repair_DB := 3_4_repair
+detail_place_DB := 3_5_detail_place
+report_DB := 3_6_report
 clock_tree_DB := 4_1_cts
 hold_DB := 4_2_hold
 global_route_DB := 5_1_global_route
@@ -58,7 +59,8 @@ floorplan_FROM := 1_synth.v
 scan_swap_FROM := $(floorplan_DB).odb
 pdn_FROM := $(scan_swap_DB).odb
 global_place_FROM := $(pdn_DB).odb
-scan_stitch_FROM := $(global_place_DB).odb
+spares_FROM := $(global_place_DB).odb
+scan_stitch_FROM := $(spares_DB).odb
 repair_FROM := $(scan_stitch_DB).odb
 detail_place_FROM := $(repair_DB).odb
 report_FROM := $(detail_place_DB).odb
@@ -282,4 +284,19 @@ pictures:
 	  $(PYTHON_EXE) flow/scripts/picture.py > $(BUILD)/pictures/$$level.log 2>&1 \
 	    || { tail -5 $(BUILD)/pictures/$$level.log; exit 1; }; \
 	  grep ^wrote $(BUILD)/pictures/$$level.log; \
+	done
+
+# each level's placement with its spare islands marked (doc/images/spares,
+# committed)
+.PHONY: spare-pictures
+spare-pictures:
+	@mkdir -p $(BUILD)/pictures $(PICTURE_DIR)/spares
+	@for level in $(LEVELS); do \
+	  PLACED_DEF=$(BUILD)/$$level/$(final_DB).def ROUTED_DEF=$(BUILD)/$$level/$(final_DB).def \
+	  PLACED_IMAGE=$(PICTURE_DIR)/spares/$$level$(if $(GRADE),_$(GRADE)).png ROUTED_IMAGE=$(BUILD)/pictures/$${level}_routed.png \
+	  SIZE=$(PICTURE_SIZE) MACROS='$(sort $(foreach level,$(LEVELS),$($(level)_MACROS)))' MARK_PREFIX=spare_ \
+	  MARK_LABEL='spare islands' VIEW_LEFS="$$(ls $(BUILD)/shuksan_vrt/routed_views/*.lef 2>/dev/null | tr '\n' ' ')" \
+	  $(PYTHON_EXE) flow/scripts/picture.py > $(BUILD)/pictures/spares_$$level.log 2>&1 \
+	    || { tail -5 $(BUILD)/pictures/spares_$$level.log; exit 1; }; \
+	  grep ^wrote $(BUILD)/pictures/spares_$$level.log; \
 	done

@@ -380,6 +380,21 @@ if mark_start:
                             center.x + max(box.width() // 2, least), center.y + max(box.height() // 2, least)))
     legend.append((f"{len(marked)} cells added or changed by the ECO", [mark_colour]))
     print(f"marked {len(marked)} cells")
+
+# cells whose names begin with a prefix, such as the spare islands
+mark_prefix = os.environ.get("MARK_PREFIX")
+if mark_prefix:
+    marked = [entry[4] for name, entry in design.placed.items() if name.startswith(mark_prefix)]
+    if not marked:
+        sys.exit(f"{placed_def} has no cell named {mark_prefix}*")
+    marks = picture.layer("prefix_cells", mark_colour, mark_colour, 0)
+    least = picture.pixels(3)
+    for box in marked:
+        center = box.center()
+        marks.insert(db.Box(center.x - max(box.width() // 2, least), center.y - max(box.height() // 2, least),
+                            center.x + max(box.width() // 2, least), center.y + max(box.height() // 2, least)))
+    legend.append((os.environ.get("MARK_LABEL", f"{len(marked)} cells {mark_prefix}*"), [mark_colour]))
+    print(f"marked {len(marked)} cells")
 picture.legend(legend)
 picture.save(placed_image)
 

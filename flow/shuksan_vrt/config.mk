@@ -8,7 +8,7 @@ shuksan_vrt_RESETS = rst_n fab_rst_n
 
 # Partition views at SS and FF. The routed partitions give the hand-off
 # views in $(BUILD)/views, which the top reads. An earlier stage of the
-# partitions (SHUKSAN_VIEW_STAGE=3_4_detail_place) gives views written in
+# partitions (SHUKSAN_VIEW_STAGE=3_5_detail_place) gives views written in
 # the top's own folder from their placed databases. With SHUKSAN_VIEW_SOURCE
 # empty, those come from the databases as they stand, and make leaves the
 # partitions' flow alone.

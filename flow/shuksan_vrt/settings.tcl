@@ -86,6 +86,12 @@ set target_utilization 0.16
 set place_density 0.60
 set max_placed_utilization 0.30
 
+# Spare islands. The share is of the cells at the first global placement,
+# which repair and the clock tree later grow by about 94% at this level.
+set spare_pitch 20.0
+set spare_reach 12.0
+set spare_share 0.03
+
 # scan: three core chains and one fabric chain after the partitions' twenty
 set scan_chains 4
 set scan_chain_plan {

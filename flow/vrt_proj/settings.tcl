@@ -23,5 +23,11 @@ set strap_pitch 2.976
 set place_density 0.66
 set max_placed_utilization 0.75
 
+# Spare islands. The share is of the cells at the first global placement,
+# which repair and the clock tree later grow by about 21% at this level.
+set spare_pitch 20.0
+set spare_reach 12.0
+set spare_share 0.02
+
 # scan
 set scan_chains 4
