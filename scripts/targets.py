@@ -16,6 +16,9 @@ LEVELS = PARTITIONS + [TOP]
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FILL = re.compile(r"^(FILLER|DECAP)")
 SLVT_LIMIT = 25.0
+
+# spare cells are counted apart from the design's (Specification, Spare cells)
+SPARE_PREFIX = "spare_"
 IR_LIMIT = 3.0
 # the tolerance of the starting utilization that the floorplan check allows
 START_TOLERANCE = 0.02
@@ -54,10 +57,10 @@ def read_def(path, sizes):
     section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.M | re.S)
     if not section or row_area == 0:
         raise CheckError(f"{path}: no rows or components")
-    masters = re.findall(r"^\s*- \S+ (\S+)", section.group(2), re.M)
-    if len(masters) != int(section.group(1)):
-        raise CheckError(f"{path}: {len(masters)} components read of {section.group(1)}")
-    return row_area, masters
+    components = re.findall(r"^\s*- (\S+) (\S+)", section.group(2), re.M)
+    if len(components) != int(section.group(1)):
+        raise CheckError(f"{path}: {len(components)} components read of {section.group(1)}")
+    return row_area, components
 
 
 def netlist_area(path, sizes):
@@ -118,12 +121,15 @@ def main():
 
     sizes = cell_sizes()
     counts = {}
+    bare = {}
     for level in LEVELS:
         def_path = defs.get(level, build / level / "6_final.def")
         try:
-            row_area, masters = read_def(def_path, sizes)
+            row_area, components = read_def(def_path, sizes)
+            masters = [master for _, master in components]
             start = netlist_area(build / level / "1_synth.v", sizes) / row_area
             cells = [master for master in masters if master in sizes and not PHYSICAL.match(master)]
+            spares = [master for name, master in components if name.startswith(SPARE_PREFIX)]
             placed = sum(sizes[master][0] * sizes[master][1] for master in masters
                          if master in sizes and not FILL.match(master)) / row_area
             target = setting(level, "target_utilization")
@@ -133,7 +139,10 @@ def main():
             failures.append(f"utilization {level}")
             continue
         slvt = sum(master.endswith("_SL") for master in cells)
+        spare_slvt = sum(master.endswith("_SL") for master in spares)
         counts[level] = (slvt, len(cells), {name: masters.count(name) for name in PARTITIONS})
+        bare[level] = (slvt - spare_slvt, len(cells) - len(spares))
+        print(f"cells {level}: {len(cells)} with spares, {len(cells) - len(spares)} without ({len(spares)} spares)")
         good = abs(start - target) <= START_TOLERANCE and target - START_TOLERANCE <= placed <= ceiling
         print(f"utilization {level}: {100 * placed:.1f}% placed, {100 * start:.1f}% synthesized, "
               f"start {100 * target:.0f}% (within {100 * START_TOLERANCE:.0f} points), "
@@ -148,19 +157,27 @@ def main():
             continue
         slvt, total, _ = counts[level]
         share = 100.0 * slvt / total
-        good = share <= SLVT_LIMIT
-        print(f"SLVT {level}: {share:.1f}% ({slvt} of {total} cells, at most {SLVT_LIMIT:.0f}%): {'PASS' if good else 'FAIL'}")
+        bare_slvt, bare_total = bare[level]
+        bare_share = 100.0 * bare_slvt / max(bare_total, 1)
+        good = share <= SLVT_LIMIT and bare_share <= SLVT_LIMIT
+        print(f"SLVT {level}: {share:.1f}% ({slvt} of {total} cells), {bare_share:.1f}% without spares "
+              f"({bare_slvt} of {bare_total}), at most {SLVT_LIMIT:.0f}%: {'PASS' if good else 'FAIL'}")
         if not good:
             failures.append(f"SLVT {level}")
     if all(level in counts for level in LEVELS):
         slvt, total, copies = counts[TOP]
+        bare_slvt, bare_total = bare[TOP]
         for partition in PARTITIONS:
             slvt += copies[partition] * counts[partition][0]
             total += copies[partition] * counts[partition][1]
+            bare_slvt += copies[partition] * bare[partition][0]
+            bare_total += copies[partition] * bare[partition][1]
         share = 100.0 * slvt / total
-        good = share <= SLVT_LIMIT and all(copies[partition] for partition in PARTITIONS)
+        bare_share = 100.0 * bare_slvt / bare_total
+        good = share <= SLVT_LIMIT and bare_share <= SLVT_LIMIT and all(copies[partition] for partition in PARTITIONS)
         print(f"SLVT design: {share:.1f}% ({slvt} of {total} cells, "
-              f"{copies['vrt_stripe']} stripes, {copies['vrt_proj']} front end): {'PASS' if good else 'FAIL'}")
+              f"{copies['vrt_stripe']} stripes, {copies['vrt_proj']} front end), {bare_share:.1f}% without spares "
+              f"({bare_slvt} of {bare_total}): {'PASS' if good else 'FAIL'}")
         if not good:
             failures.append("SLVT design")
     else:
