@@ -60,7 +60,7 @@ shuksan_vrt_eco: $(ECO_DIR)/6_final.odb
 shuksan_vrt_eco-gds: $(ECO_DIR)/6_final.gds
 shuksan_vrt_eco-budget: $(ECO_DIR)/6_final.odb
 	$(PYTHON_EXE) scripts/eco_budget.py --start $(ECO_BASE)/6_final.def --final $(ECO_DIR)/6_final.def \
-	  --lef $(ECO_BUDGET_LEFS) $(ECO_BUDGET_PARTITIONS) | tee $(ECO_DIR)/reports/eco_budget.rpt; \
+	  --lef $(ECO_BUDGET_LEFS) $(ECO_BUDGET_PARTITIONS) --new-flops | tee $(ECO_DIR)/reports/eco_budget.rpt; \
 	exit $${PIPESTATUS[0]}
 shuksan_vrt_eco-clean:
 	rm -rf $(ECO_DIR)
@@ -79,7 +79,17 @@ shuksan_vrt_eco-flat-timing: $(ECO_DIR)/6_final.odb
 	done; \
 	exit $$status
 
+# The exit's buffers fill the room that the base kept free, so the change
+# adds one island there, and keeps the base's floorplan.
+.PHONY: shuksan_vrt_eco-spares
+shuksan_vrt_eco-spares: $(ECO_DIR)/6_final.odb
+	@mkdir -p $(OWNCHECK)
+	@status=0; \
+	$(call spare_check,$(ECO_DIR)/6_final.def,shuksan_vrt_eco,--extra-islands 1) \
+	$(call floorplan_compare,$(ECO_DIR)/6_final.def,shuksan_vrt_eco) \
+	exit $$status
+
 # the late change's share of make signoff
 SIGNOFF_THEN += shuksan_vrt_eco
 SIGNOFF_LAYOUTS += $(ECO_DIR)/6_final.gds
-SIGNOFF_OWN_CHECKS += shuksan_vrt_eco-budget shuksan_vrt_eco-flat-timing
+SIGNOFF_OWN_CHECKS += shuksan_vrt_eco-budget shuksan_vrt_eco-flat-timing shuksan_vrt_eco-spares

@@ -303,12 +303,20 @@ def main():
     parser.add_argument('--lib', nargs='+', required=True)
     parser.add_argument('--hold', nargs='*', default=[], help='input ports held at 0 (scan)')
     parser.add_argument('--prefix', default='eco_')
+    parser.add_argument('--leave-out', default=None, help="name prefix of the routed layout's spare cells")
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--out', required=True)
     arguments = parser.parse_args()
 
     routed = Netlist(arguments.routed)
     new = Netlist(arguments.new)
+
+    # Spare cells serve no function until a metal change uses them, and no
+    # synthesis writes them: they are neither registers to match nor nets
+    # to join.
+    if arguments.leave_out:
+        for instance in [name for name in routed.cells if name.startswith(arguments.leave_out)]:
+            del routed.cells[instance]
     cells = {cell for cell, _ in routed.cells.values()} | {cell for cell, _ in new.cells.values()}
     cells |= set(RESUBSTITUTE) | {FANOUT_MASTER}
     library = liberty_functions(arguments.lib, cells)

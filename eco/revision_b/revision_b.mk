@@ -59,7 +59,7 @@ $(REVISION_B_FRONT)/.patch.sum: eco/revision_b/patch.py $(REVISION_B_FRONT)/1_sy
 
 $(REVISION_B_FRONT)/patch.txt: $(REVISION_B_FRONT)/.patch.sum
 	$(PYTHON_EXE) eco/revision_b/patch.py --routed $(REVISION_B_START)/$(final_DB).v --new $(REVISION_B_FRONT)/1_synth.v \
-	  --lib $(REVISION_B_LIBS) --hold scan_en test_mode --prefix floor_eco_ --out $@ > $(@D)/patch.log \
+	  --lib $(REVISION_B_LIBS) --hold scan_en test_mode --prefix floor_eco_ --leave-out spare_ --out $@ > $(@D)/patch.log \
 	  || { tail -5 $(@D)/patch.log; exit 1; }
 	@cat $(@D)/patch.log
 
@@ -223,7 +223,7 @@ REVISION_B_BUDGET_LEFS := $(REVISION_B_CELL_LEFS) \
   $(foreach macro,$(sort $(vrt_stripe_MACROS)),$(PLATFORM_DIR)/lef/$(macro).lef) $(REVISION_B_PARTITION_LEFS)
 REVISION_B_RUN_SUFFIX := $(if $(GRADE),_$(GRADE))_b
 
-.PHONY: revision_b-budget revision_b-scan-shift revision_b-flat-timing revision_b-equiv revision_b-targets revision_b-fourstate revision_b-owncheck
+.PHONY: revision_b-spares revision_b-budget revision_b-scan-shift revision_b-flat-timing revision_b-equiv revision_b-targets revision_b-fourstate revision_b-owncheck
 revision_b-budget:
 	@mkdir -p $(REVISION_B_CHECK)
 	@status=0; \
@@ -291,9 +291,17 @@ revision_b-targets:
 revision_b-fourstate: $(REVISION_B_SOURCE)/.patched
 	SIM_RUN='$(SIM_FOURSTATE)' scripts/fourstate.sh $(REVISION_B_CHECK)/fourstate $(REVISION_B_SOURCE)/rtl
 
+# the ECO leaves every spare of the front end in place, and its floorplan
+revision_b-spares:
+	@mkdir -p $(OWNCHECK)
+	@status=0; \
+	$(call spare_check,$(REVISION_B_FRONT)/$(final_DB).def,vrt_proj$(if $(GRADE),_$(GRADE))_b,) \
+	$(call floorplan_compare,$(REVISION_B_FRONT)/$(final_DB).def,vrt_proj$(if $(GRADE),_$(GRADE))_b) \
+	exit $$status
+
 revision_b-owncheck:
 	@status=0; \
-	for check in revision_b-budget revision_b-scan-shift revision_b-flat-timing revision_b-equiv revision_b-targets revision_b-fourstate; do \
+	for check in revision_b-budget revision_b-scan-shift revision_b-flat-timing revision_b-equiv revision_b-targets revision_b-fourstate revision_b-spares; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
