@@ -60,7 +60,7 @@ shuksan_vrt_eco: $(ECO_DIR)/6_final.odb
 shuksan_vrt_eco-gds: $(ECO_DIR)/6_final.gds
 shuksan_vrt_eco-budget: $(ECO_DIR)/6_final.odb
 	$(PYTHON_EXE) scripts/eco_budget.py --start $(ECO_BASE)/6_final.def --final $(ECO_DIR)/6_final.def \
-	  --lef $(ECO_BUDGET_LEFS) $(ECO_BUDGET_PARTITIONS) --new-flops | tee $(ECO_DIR)/reports/eco_budget.rpt; \
+	  --lef $(ECO_BUDGET_LEFS) $(ECO_BUDGET_PARTITIONS) | tee $(ECO_DIR)/reports/eco_budget.rpt; \
 	exit $${PIPESTATUS[0]}
 shuksan_vrt_eco-clean:
 	rm -rf $(ECO_DIR)

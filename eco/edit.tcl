@@ -247,19 +247,17 @@ foreach name [lsort -command {apply {{a b} {
   incr index
 }
 
-# the island, its flops on the leaf and chain of the nearest spare flop
+# The island holds the gates and ties of the mix. Its flops would be new
+# sinks of the base's clock tree and new places in its chains, which stay
+# as built.
 set spare_lines {
-  {SDFHx1 INVx2 BUFx2 NAND2x1 NOR2x1 TIELOx1 TIEHIx1}
-  {SDFHx1 AOI21x1 OAI21x1 AOI22x1 OAI22x1 XOR2x1 XNOR2x1}
+  {INVx2 BUFx2 NAND2x1 NOR2x1 TIELOx1 TIEHIx1}
+  {AOI21x1 OAI21x1 AOI22x1 OAI22x1 XOR2x1 XNOR2x1}
 }
 set island_index 0
-set spare_flops {}
 foreach inst [$block getInsts] {
   if {[regexp {^spare_i(\d+)_} [$inst getName] -> number]} {
     set island_index [expr {max($island_index, [scan $number %d] + 1)}]
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      lappend spare_flops $inst
-    }
   }
 }
 set prefix [format spare_i%02d $island_index]
@@ -277,90 +275,29 @@ set island_x [expr {$room_x0 + ($room_x1 - $room_x0 - $island_width) / 2}]
 set island_x [expr {$origin + (($island_x - $origin) / $site_width) * $site_width}]
 set island_y [lindex [$lower getOrigin] 1]
 
-set nearest ""
-foreach flop $spare_flops {
-  lassign [$flop getLocation] x y
-  set distance [expr {hypot($x - $island_x, $y - $island_y)}]
-  if {$nearest eq "" || $distance < $nearest_distance} {
-    set nearest $flop
-    set nearest_distance $distance
-  }
-}
-if {$nearest eq ""} {
-  error "the base holds no spare flop"
-}
-set leaf_net [[$nearest findITerm CLK] getNet]
-set enable_net [[$nearest findITerm SE] getNet]
-
 set tie_net [odb::dbNet_create $block ${prefix}_tie_low]
-set island_flops {}
-set placed {}
 foreach line $spare_lines row [lrange $rows $island_row [expr {$island_row + 1}]] {
   set x $island_x
   foreach type $line {
     set master [[ord::get_db] findMaster ${type}_ASAP7_75t_R]
-    set kind [string tolower [regsub {x[0-9]+$} $type {}]]
-    if {$kind eq "sdfh"} {
-      set kind flop[llength $island_flops]
-    }
-    set inst [odb::dbInst_create $block $master ${prefix}_$kind]
+    set inst [odb::dbInst_create $block $master ${prefix}_[string tolower [regsub {x[0-9]+$} $type {}]]]
     $inst setOrient [$row getOrient]
     $inst setLocation $x [lindex [$row getOrigin] 1]
     $inst setPlacementStatus LOCKED
-    if {$type eq "SDFHx1"} {
-      lappend island_flops $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      if {[string match TIELO* $type]} {
+        if {[[$iterm getMTerm] getName] eq "L"} { $iterm connect $tie_net }
+      } elseif {[$iterm isInputSignal]} {
+        $iterm connect $tie_net
+      }
     }
-    lappend placed $inst
+    $inst setDoNotTouch 1
     incr x [$master getWidth]
   }
 }
-foreach inst $placed {
-  set type [[$inst getMaster] getName]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} continue
-    set pin [[$iterm getMTerm] getName]
-    if {[string match TIELO* $type]} {
-      if {$pin eq "L"} { $iterm connect $tie_net }
-    } elseif {[string match SDFH* $type]} {
-      switch $pin {
-        D { $iterm connect $tie_net }
-        CLK { $iterm connect $leaf_net }
-        SE { $iterm connect $enable_net }
-      }
-    } elseif {[$iterm isInputSignal]} {
-      $iterm connect $tie_net
-    }
-  }
-  if {![string match SDFH* $type]} {
-    $inst setDoNotTouch 1
-  }
-}
 $tie_net setDoNotTouch 1
-
-# The island's two flops follow the nearest spare flop in its chain. Two
-# inverting stages keep the chain's polarity.
-set chain_net [[$nearest findITerm QN] getNet]
-set loads [lmap iterm [$chain_net getITerms] {
-  if {[$iterm getInst] eq $nearest} continue
-  set iterm
-}]
-set ports [$chain_net getBTerms]
-set previous $chain_net
-foreach flop $island_flops {
-  [$flop findITerm SI] connect $previous
-  set previous [odb::dbNet_create $block "[$flop getName]_scan_q"]
-  [$flop findITerm QN] connect $previous
-}
-foreach load $loads {
-  $load disconnect
-  $load connect $previous
-}
-foreach port $ports {
-  $port disconnect
-  $port connect $previous
-}
-puts "spare island $prefix at ([expr {$island_x / double($dbu)}], [expr {$island_y / double($dbu)}]) um,\
-  flops after [$nearest getName] on [$leaf_net getName]"
+puts "spare island $prefix at ([expr {$island_x / double($dbu)}], [expr {$island_y / double($dbu)}]) um, gates and ties"
 
 # Cells of the base stay where they are while the new and moved ones are
 # made legal.

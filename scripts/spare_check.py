@@ -16,6 +16,7 @@ SPARE = re.compile(r"^spare_i(\d+)_\S+$")
 MIX = Counter({f"{cell}_ASAP7_75t_R": 1 for cell in (
     "INVx2", "BUFx2", "NAND2x1", "NOR2x1", "AOI21x1", "OAI21x1", "AOI22x1", "OAI22x1",
     "XOR2x1", "XNOR2x1", "TIEHIx1", "TIELOx1")})
+GATE_MIX = Counter(MIX)
 MIX["SDFHx1_ASAP7_75t_R"] = 2
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 TIE = re.compile(r"^TIE(HI|LO)")
@@ -295,9 +296,14 @@ def judge(arguments):
     flop_share = 100.0 * len(flops) / len(spares)
     check.report(flop_share >= FLOP_SHARE,
                  f"scan flops: {len(flops)} of {len(spares)} spares, {flop_share:.1f}% (at least {FLOP_SHARE:g}%)")
+    # An island that a change adds beyond the grid may hold the gates and
+    # ties alone, since a flop there would be a new sink of a frozen tree.
+    grid = len(islands) - arguments.extra_islands
     wrong_mix = []
     for index, members in sorted(islands.items()):
         have = Counter(cells[name][0] for name in members)
+        if index >= grid and have == GATE_MIX:
+            continue
         if have != MIX:
             missing = ", ".join(short(master) for master in sorted((MIX - have).elements()))
             extra = ", ".join(short(master) for master in sorted((have - MIX).elements()))
@@ -306,7 +312,6 @@ def judge(arguments):
     # The grid numbers its islands from 0 without a gap. Islands that a
     # later change adds may take any number.
     indices = sorted(islands)
-    grid = len(islands) - arguments.extra_islands
     gaps = [index for index in range(grid) if index not in islands]
     beyond = [index for index in indices if index >= grid]
     check.report(not wrong_mix and not gaps and grid > 0,

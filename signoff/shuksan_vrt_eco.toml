@@ -79,5 +79,5 @@ reason = "scan flops are swapped in and stitched after placement"
 [frozen]
 start = "$build/shuksan_vrt/6_final.def"
 keep = ["ports", "logic", "clock_tree", "pins", "outline"]
-except = ["rr_out_*", "spare_i*"]
-reason = "the late change moves the read-return exit from the east edge to the eastern third of the south edge, and adds one island of spare cells, its flops on a leaf of the tree, in the room that the exit's buffers fill"
+except = ["rr_out_*"]
+reason = "the late change moves the read-return exit from the east edge to the eastern third of the south edge"
