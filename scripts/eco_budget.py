@@ -16,6 +16,10 @@ REPEATER = re.compile(r"^(BUF|HB|INV)")
 SUPPLIES = ("VDD", "VSS")
 
 
+# spare cells count as changes when a change touches them, but not in the
+# base of a budget in percent
+SPARE = "spare_"
+
 class CheckError(Exception):
     pass
 
@@ -117,6 +121,10 @@ class Layout:
     def logic_cells(self):
         return {name: cell for name, cell in self.cells.items()
                 if not PHYSICAL.match(cell[0]) and cell[0] not in self.blocks}
+
+    def budget_base(self):
+        """the placed cells that a budget in percent counts: spare cells are left out"""
+        return sum(1 for name in self.logic_cells() if not name.startswith(SPARE))
 
     def direction(self, cell, pin):
         if cell == "PIN":
@@ -280,7 +288,7 @@ def main():
         level = arguments.name
         limit = arguments.limit
         if arguments.limit_percent is not None:
-            limit = int(len(start.logic_cells()) * arguments.limit_percent / 100)
+            limit = int(start.budget_base() * arguments.limit_percent / 100)
         judge_level(level, start, final, limit, results, arguments.new_flops)
 
         # partitions stand where they stood, and the supply wiring is the same
@@ -304,7 +312,7 @@ def main():
             name, files = partition.split("=", 1)
             start_def, final_def = files.split(",")
             start, final = Layout(start_def, *views), Layout(final_def, *views)
-            limit = int(len(start.logic_cells()) * arguments.partition_percent / 100)
+            limit = int(start.budget_base() * arguments.partition_percent / 100)
             judge_level(name, start, final, limit, results, arguments.new_flops)
     except CheckError as error:
         print(f"FAIL  {error}")

@@ -75,7 +75,7 @@ reason = "scan flops are swapped in and stitched after placement"
 # Revision B of the late change is the late change's routed top, timed
 # with revision B's front end views. Its own cells may change only for
 # boundary repair, at most 200 of them; the goal bounds what sign-off counts.
-# The start is release 1.1's routed top, build/shuksan_vrt_eco/6_final.def, written as a
+# The start is revision A's routed top of the same release, build/shuksan_vrt_eco/6_final.def, written as a
 # database by make revision_b-layouts, since the final DEF is
 # byte-identical to it.
 [frozen]

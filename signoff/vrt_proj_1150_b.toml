@@ -81,8 +81,8 @@ reason = "the front end has no reset synchronizer of its own; test mode acts in 
 
 # Revision B is an ECO on the routed front end of revision A, which stays
 # the start. The new flops join the clock tree's leaves as sinks, and the
-# change may add, remove, resize or move at most 359 of the start's 7,186
-# placed cells; the goals below bound what sign-off counts, and the budget
+# change may add, remove, resize or move at most 352, 5% of the start's 7,044
+# placed cells without its spares; the goals below bound what sign-off counts, and the budget
 # check (make vrt_proj_1150_b-budget) counts the rest.
 [frozen]
 start = "build/1150/vrt_proj/6_final.def"
@@ -93,4 +93,4 @@ reason = "revision B adds the vector floor's flops, each a new sink on an existi
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 359
+max = 352

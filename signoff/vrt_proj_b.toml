@@ -80,8 +80,8 @@ reason = "the front end has no reset synchronizer of its own; test mode acts in 
 
 # Revision B is an ECO on the routed front end of revision A, which stays
 # the start. The new flops join the clock tree's leaves as sinks, and the
-# change may add, remove, resize or move at most 349 of the start's 6,996
-# placed cells; the goals below bound what sign-off counts, and the budget
+# change may add, remove, resize or move at most 348, 5% of the start's 6,961
+# placed cells without its spares; the goals below bound what sign-off counts, and the budget
 # check (make vrt_proj_b-budget) counts the rest.
 [frozen]
 start = "build/vrt_proj/6_final.def"
@@ -92,4 +92,4 @@ reason = "revision B adds the vector floor's flops, each a new sink on an existi
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 349
+max = 348

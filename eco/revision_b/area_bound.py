@@ -17,6 +17,9 @@ DONT_USE = ["*x1p*_ASAP7*", "*xp*_ASAP7*", "DFFHQx4_ASAP7*"]
 FIXED = re.compile(r"^(SDF|DFF|ICG|TAP)")
 
 
+# spare cells are left out of the budget and of the start's cells that give area back
+SPARE = "spare_"
+
 def cell_sizes(paths):
     sizes = {}
     for path in paths:
@@ -79,7 +82,8 @@ def main():
         return sizes[smallest[found.groups()]] if found and found.groups() in smallest else sizes[master]
 
     placed = sum(sizes[master] for master in final.values() if not FILL.match(master))
-    budget = int(sum(not PHYSICAL.match(master) for master in start.values()) * arguments.limit_percent / 100)
+    budget = int(sum(not PHYSICAL.match(master) and not name.startswith(SPARE) for name, master in start.items())
+                 * arguments.limit_percent / 100)
     added = [name for name, master in final.items() if name not in start and not PHYSICAL.match(master)]
     added_area = sum(sizes[final[name]] for name in added)
     kept = [name for name in added if not final[name].startswith("BUF")]
@@ -89,7 +93,7 @@ def main():
     for name, master in start.items():
         if name not in final or final[name] != master or PHYSICAL.match(master) or FIXED.match(master):
             continue
-        if re.match(r"^(clk|input|output)", name):
+        if re.match(r"^(clk|input|output)", name) or name.startswith(SPARE):
             continue
         saving = sizes[master] if master.startswith("BUF") else sizes[master] - smallest_area(master)
         if saving > 0:

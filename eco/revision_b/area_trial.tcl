@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set trial $::env(TRIAL)
 
-# cells of release 1.1's front end, from its DEF
+# cells of revision A's front end, from its DEF
 set start_masters {}
 set start_places {}
 set source [open $::env(START_DEF)]
@@ -25,7 +25,13 @@ while {[gets $source line] >= 0} {
 }
 close $source
 set physical {^(TAPCELL|FILLER|DECAP)}
-set start_count [llength [lsearch -all -regexp -not [dict values $start_masters] $physical]]
+# The budget is 5% of the start's placed cells, spares left out.
+set start_count 0
+dict for {name master} $start_masters {
+  if {![regexp $physical $master] && ![string match spare_* $name]} {
+    incr start_count
+  }
+}
 set budget [expr {$start_count * 5 / 100}]
 
 # the ECO's database as its edit stage left it
@@ -157,7 +163,7 @@ proc start_candidates {} {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {![dict exists $::start_masters $name] || [dict get $::start_masters $name] ne $master} continue
-    if {[regexp {^(clk|input|output)} $name] || [regexp {^(SDF|DFF|ICG|TAP|FILLER|DECAP)} $master]} continue
+    if {[regexp {^(clk|input|output|spare_)} $name] || [regexp {^(SDF|DFF|ICG|TAP|FILLER|DECAP)} $master]} continue
     if {[drives_clock_or_scan $inst]} continue
     lappend candidates [list [master_area $master] $inst]
   }

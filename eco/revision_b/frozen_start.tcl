@@ -1,4 +1,4 @@
-# The start of a revision B top's frozen check: release 1.1's routed top,
+# The start of a revision B top's frozen check: revision A's routed top,
 # read from its DEF with revision A's partition abstracts and written as a
 # database that sign-off reads.
 set platform $::env(PLATFORM_DIR)

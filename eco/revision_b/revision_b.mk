@@ -162,7 +162,7 @@ $(REVISION_B)/pins.txt: eco/revision_b/same_pins.py $(SHUKSAN_VIEW_DIR)/vrt_proj
 	  || { cat $@.new; exit 1; }
 	mv $@.new $@
 
-# The start of each top's frozen check is release 1.1's routed top. Its
+# The start of each top's frozen check is revision A's routed top. Its
 # DEF is byte-identical to revision B's top, since no top cell changes,
 # and sign-off stops on a start that is the final layout itself. It reads
 # the start as a database, written from that DEF by the open tool, whose
