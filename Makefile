@@ -165,6 +165,10 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
 # revision B, the vector floor, as an ECO on the routed front end
 include eco/revision_b/revision_b.mk
 
+# revision C, filled blocks with their support, as a metal-only ECO on the routed stripes
+include eco/revision_c/revision_c.mk
+include eco/revision_c/tops.mk
+
 # targets per level
 define level_targets
 .PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-place $(1)-all $(1)-check $(1)-clean

@@ -1,0 +1,117 @@
+include = "signoff/vrt_stripe.limits.toml"
+design = "designs/vrt_stripe_c.json"
+
+[files]
+synth = "build/revision_c/vrt_stripe/1_synth.v"
+def = "build/revision_c/vrt_stripe/6_final.def"
+gds = "build/revision_c/vrt_stripe/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vrt_stripe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vrt_stripe_shift.sdc"]
+
+# partition port budgets (see Constraints, Partition ports)
+[[timing.port]]
+name = "upd_*"
+modes = ["func"]
+input_ns = [0.0, 0.663]
+output_ns = [0.0, 0.663]
+
+[[timing.port]]
+name = "rd_*"
+modes = ["func"]
+input_ns = [0.0, 0.663]
+output_ns = [0.0, 0.663]
+
+[[timing.port]]
+name = "edge_*"
+modes = ["func"]
+input_ns = [0.0, 0.663]
+output_ns = [0.0, 0.663]
+
+[[timing.port]]
+name = "rel_row*"
+modes = ["func"]
+output_ns = [0.0, 0.663]
+
+[[timing.port]]
+name = "rst"
+modes = ["func"]
+input_ns = [0.0, 0.663]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.663]
+output_ns = [0.0, 0.663]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement"
+
+# the neighbour ties are constants of each instance
+[[crossing]]
+scheme = "static"
+from = ["has_west", "has_east"]
+reason = "tied to a constant by the top for each stripe copy"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the stripe has no reset synchronizer of its own; test mode acts in the top's reset controls"
+
+# Revision C is a metal-only ECO on release 1.3's routed stripe, which stays
+# the start: spare cells are connected and their ties cut, and no cell is
+# added, removed, moved or resized, fill included.
+[frozen]
+start = "build/vrt_stripe/6_final.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+# The change's wires and vias reach every routing layer of the stripe, M1
+# (pin landings) to M5, so no layer is held whole.
+layers = []
+reason = "revision C connects spare cells by metal alone"
+
+[[goal]]
+figure = "metal_only_cells_added"
+value = "cells_added"
+max = 0
+
+[[goal]]
+figure = "metal_only_cells_removed"
+value = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "metal_only_cells_moved"
+value = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "metal_only_cells_resized"
+value = "cells_resized"
+max = 0
