@@ -107,15 +107,21 @@ $(REVISION_B_FRONT)/$(final_DB).gds: $(REVISION_B_FRONT)/.gds.sum
 
 # the front end's views for the top, each corner in a session of its own
 REVISION_B_VIEWS := $(REVISION_B)/views
+# The layers on which the abstract takes the wires' own shapes: the tops
+# run over the front end on M2 to M5. With M3 bloated, the grade's tops
+# failed sign-off's routing check at one top wire that the merged block
+# of a new M3 wire reached (0.022 um apart), while the wires' own shapes
+# keep at least 0.05 um from it.
+REVISION_B_EXACT_LAYERS := M2 M3 M4 M5
 $(REVISION_B_VIEWS)/.lef.sum: eco/revision_b/abstract.tcl eco/revision_b/merge_abstract.py $(REVISION_B_FRONT)/$(final_DB).odb FORCE
-	$(call checksum,'$(PNR_VERSION)')
+	$(call checksum,'$(PNR_VERSION)' 'exact $(REVISION_B_EXACT_LAYERS)')
 
 $(REVISION_B_VIEWS)/vrt_proj.lef: $(REVISION_B_VIEWS)/.lef.sum
 	LEVEL=vrt_proj TOP=vrt_proj MACROS= BUILD_DIR=$(REVISION_B_FRONT) STAGE=abstract \
 	IN_DB=$(REVISION_B_FRONT)/$(final_DB).odb OUT=$@ \
 	$(PNR_RUN) $(PNR_LOG) $(@D)/vrt_proj_lef.log eco/revision_b/abstract.tcl > /dev/null \
 	  || { tail -20 $(@D)/vrt_proj_lef.log; exit 1; }
-	$(PYTHON_EXE) eco/revision_b/merge_abstract.py $(basename $@).bloated.lef $(basename $@).exact.lef $@ M2 M4 M5
+	$(PYTHON_EXE) eco/revision_b/merge_abstract.py $(basename $@).bloated.lef $(basename $@).exact.lef $@ $(REVISION_B_EXACT_LAYERS)
 
 define revision_b_view
 $$(REVISION_B_VIEWS)/.$(1).sum: flow/scripts/timing_view.tcl constraints/vrt_proj_func.sdc $$(REVISION_B_FRONT)/$$(final_DB).odb FORCE
