@@ -264,6 +264,32 @@ signoff: $$(SIGNOFF_LAYOUTS)
 	done; \
 	exit $$status
 
+# The release's sign-off split into one call for each revision, for a
+# session that cannot hold all seventeen configurations. Each call signs off
+# the partitions that its tops read (revision B's tops read revision A's
+# stripes, revision C's read revision B's front end), its own tops and its
+# own checks, and builds every layout first as make signoff does.
+SIGNOFF_CALLS := revision_a revision_b revision_c
+SIGNOFF_FIRST_revision_a = $(filter-out %_b %_c,$(SIGNOFF_FIRST))
+SIGNOFF_TOPS_revision_a = $(filter-out %_b %_c,$(SIGNOFF_THEN) $(SIGNOFF_LAST))
+SIGNOFF_OWN_revision_a = $(filter-out revision_b-% revision_c-%,$(SIGNOFF_OWN_CHECKS))
+SIGNOFF_FIRST_revision_b = $(filter vrt_stripe vrt_stripe_% %_b,$(filter-out %_c,$(SIGNOFF_FIRST)))
+SIGNOFF_TOPS_revision_b = $(filter %_b,$(SIGNOFF_THEN) $(SIGNOFF_LAST))
+SIGNOFF_OWN_revision_b = $(filter revision_b-%,$(SIGNOFF_OWN_CHECKS))
+SIGNOFF_FIRST_revision_c = $(filter %_b %_c,$(SIGNOFF_FIRST))
+SIGNOFF_TOPS_revision_c = $(filter %_c,$(SIGNOFF_THEN) $(SIGNOFF_LAST))
+SIGNOFF_OWN_revision_c = $(filter revision_c-%,$(SIGNOFF_OWN_CHECKS))
+.PHONY: $(addprefix signoff-,$(SIGNOFF_CALLS))
+$(addprefix signoff-,$(SIGNOFF_CALLS)): signoff-%: $$(SIGNOFF_LAYOUTS)
+	@echo "sign-off call $*: $(SIGNOFF_FIRST_$*), then $(SIGNOFF_TOPS_$*); own checks $(SIGNOFF_OWN_$*)"; \
+	status=0; \
+	scripts/signoff_groups.sh $(BUILD) $(SIGNOFF_JOBS) '$(SIGNOFF_ARGS)' '$(SIGNOFF_PARTITIONS_AT_ONCE):$(SIGNOFF_FIRST_$*)' \
+	  '$(SIGNOFF_TOPS_AT_ONCE):$(SIGNOFF_TOPS_$*)' || status=1; \
+	for check in $(SIGNOFF_OWN_$*); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
+	done; \
+	exit $$status
+
 # no control output unknown after reset, in a four-state simulation of the RTL
 .PHONY: fourstate
 fourstate:
@@ -297,7 +323,7 @@ spare-pictures:
 	@mkdir -p $(BUILD)/pictures $(PICTURE_DIR)/spares
 	@for level in $(LEVELS); do \
 	  PLACED_DEF=$(BUILD)/$$level/$(final_DB).def ROUTED_DEF=$(BUILD)/$$level/$(final_DB).def \
-	  PLACED_IMAGE=$(PICTURE_DIR)/spares/$$level$(if $(GRADE),_$(GRADE)).png ROUTED_IMAGE=$(BUILD)/pictures/$${level}_routed.png \
+	  PLACED_IMAGE=$(PICTURE_DIR)/spares/$${level}$(if $(GRADE),_$(GRADE)).png ROUTED_IMAGE=$(BUILD)/pictures/$${level}_routed.png \
 	  SIZE=$(PICTURE_SIZE) MACROS='$(sort $(foreach level,$(LEVELS),$($(level)_MACROS)))' MARK_PREFIX=spare_ \
 	  MARK_LABEL='spare islands' VIEW_LEFS="$$(ls $(BUILD)/shuksan_vrt/routed_views/*.lef 2>/dev/null | tr '\n' ' ')" \
 	  $(PYTHON_EXE) flow/scripts/picture.py > $(BUILD)/pictures/spares_$$level.log 2>&1 \
