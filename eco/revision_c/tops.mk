@@ -186,3 +186,21 @@ SIGNOFF_OWN_CHECKS += revision_c-owncheck $(addprefix revision_c-owncheck-,$(GRA
 $(addprefix revision_c-owncheck-,$(GRADES)): revision_c-owncheck-%:
 	$(MAKE) --no-print-directory GRADE=$* BUILD=$(BUILD)/$* BASE_BUILD=$(BUILD) revision_c-owncheck
 endif
+
+# The stripe with the spares that the change uses marked, and the change's
+# own wires alone (doc/images/revision_c, committed)
+.PHONY: revision_c-pictures
+revision_c-pictures: $(REVISION_C_STRIPE)/$(final_DB).def $(REVISION_C_USED)
+	@mkdir -p $(REVISION_C)/pictures $(PICTURE_DIR)/revision_c
+	PLATFORM_DIR=$(PLATFORM_DIR) PLACED_DEF=$< ROUTED_DEF=$< SIZE=$(PICTURE_SIZE) MACROS='$(vrt_stripe_MACROS)' \
+	MARK_CELLS_FILE=$(REVISION_C_USED) MARK_CELLS_LABEL="$$(wc -w < $(REVISION_C_USED)) spares used" \
+	ROUTED_NETS_FILE=$(REVISION_C_STRIPE)/7_1_eco_edit.nets \
+	PLACED_IMAGE=$(PICTURE_DIR)/revision_c/vrt_stripe$(if $(GRADE),_$(GRADE))_c_spares.png \
+	ROUTED_IMAGE=$(PICTURE_DIR)/revision_c/vrt_stripe$(if $(GRADE),_$(GRADE))_c_wires.png \
+	$(PYTHON_EXE) flow/scripts/picture.py > $(REVISION_C)/pictures/vrt_stripe.log 2>&1 || { tail -5 $(REVISION_C)/pictures/vrt_stripe.log; exit 1; }
+	@grep "^marked\|^drew\|^wrote" $(REVISION_C)/pictures/vrt_stripe.log
+ifeq ($(GRADE),)
+.PHONY: $(addprefix revision_c-pictures-,$(GRADES))
+$(addprefix revision_c-pictures-,$(GRADES)): revision_c-pictures-%:
+	$(MAKE) --no-print-directory GRADE=$* BUILD=$(BUILD)/$* BASE_BUILD=$(BUILD) revision_c-pictures
+endif

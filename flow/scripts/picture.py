@@ -395,6 +395,21 @@ if mark_prefix:
                             center.x + max(box.width() // 2, least), center.y + max(box.height() // 2, least)))
     legend.append((os.environ.get("MARK_LABEL", f"{len(marked)} cells {mark_prefix}*"), [mark_colour]))
     print(f"marked {len(marked)} cells")
+# cells named in a file, such as the spares that a metal-only change uses
+mark_cells_file = os.environ.get("MARK_CELLS_FILE")
+if mark_cells_file:
+    wanted = set(open(mark_cells_file).read().split())
+    marked = [entry[4] for name, entry in design.placed.items() if name in wanted]
+    if len(marked) != len(wanted):
+        sys.exit(f"{placed_def} has {len(marked)} of the {len(wanted)} cells named in {mark_cells_file}")
+    marks = picture.layer("named_cells", mark_colour, mark_colour, 0)
+    least = picture.pixels(3)
+    for box in marked:
+        center = box.center()
+        marks.insert(db.Box(center.x - max(box.width() // 2, least), center.y - max(box.height() // 2, least),
+                            center.x + max(box.width() // 2, least), center.y + max(box.height() // 2, least)))
+    legend.append((os.environ.get("MARK_CELLS_LABEL", f"{len(marked)} cells named"), [mark_colour]))
+    print(f"marked {len(marked)} named cells")
 picture.legend(legend)
 picture.save(placed_image)
 
@@ -409,10 +424,34 @@ for setting in ("produce_cell_outlines", "produce_regions", "produce_special_rou
                 "produce_placement_blockages", "produce_labels", "produce_lef_labels", "produce_fills"):
     setattr(config, setting, False)
 config.produce_routing = True
+# With ROUTED_NETS_FILE, only the wires of the nets named there are drawn,
+# such as the nets of a metal-only change.
+routed_nets_file = os.environ.get("ROUTED_NETS_FILE")
+if routed_nets_file:
+    config.net_property_name = "net"
 layout = db.Layout()
 layout.read(routed_def, options)
 wired = layout.top_cell()
 layout.delete_cells([cell.cell_index() for cell in layout.each_cell() if cell.cell_index() != wired.cell_index()])
+if routed_nets_file:
+    wanted_nets = set(open(routed_nets_file).read().split())
+    seen_nets = set()
+    for index in layout.layer_indexes():
+        shapes = wired.shapes(index)
+        dropped = []
+        for shape in shapes.each():
+            net = shape.property("net")
+            if net in wanted_nets:
+                seen_nets.add(net)
+            else:
+                dropped.append(shape)
+        for shape in dropped:
+            shapes.erase(shape)
+    if not seen_nets:
+        sys.exit(f"{routed_def} has no wire of the nets in {routed_nets_file}")
+    # a net that a change leaves with its driver alone has no wire
+    print(f"drew the wires of {len(seen_nets)} of {len(wanted_nets)} nets; without wires: "
+          + (" ".join(sorted(wanted_nets - seen_nets)) or "none"))
 
 picture = Picture(Design(routed_def), layout)
 fill_blocks(picture)
