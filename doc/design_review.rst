@@ -212,3 +212,112 @@ revision A's 11. Each of its episodes also runs alone
 ``floor_random``, ``floor_mid``, ``floor_last``, ``floor_seek``,
 ``floor_queued``, ``floor_first_cycle``, ``floor_core_reset``,
 ``floor_fabric_reset`` and ``floor_skew``.
+
+Spare cells and revision C
+--------------------------
+
+The spare cells of release 1.3 and revision C were read against the
+requirements and the released design by a reviewer who had no part in
+their plan, and the cases C1 to C8 changed that plan before any work.
+
+=====  ============================================  ========  ============================================  ========================================
+Case   Failing case                                  Severity  Fix                                           Covered by
+=====  ============================================  ========  ============================================  ========================================
+C1     Revision C joins spares to the ``rd_data``    serious   The ECO routes only its own nets, with every  Sign-off's ``routing`` and ``lvs`` of
+       flops near the stripe's north-edge M5 pins,             other stripe net held and the union of the    ``shuksan_vrt_c``, ``shuksan_vrt_eco_c``
+       where the tops reach those pins with their              tops' wires over every copy of the stripe     and ``shuksan_vrt_1150_c``; ``frozen``
+       own M4 and M5 wires, and one stripe layout              held as obstructions. The abstract keeps the  of ``vrt_stripe_c`` and
+       stands in four places in each top. In                   wires' own shapes, and the tops' routing and  ``vrt_stripe_1150_c``.
+       revision B's front-end ECO a new wire                   LVS are checked before sign-off.
+       crossed a top's wire and the tops failed
+       LVS, and a bloated abstract gave 618 shorts
+       at the top (run 500). The plan let the new
+       wires go anywhere.
+C2     Revision B's patch script takes every         serious   Every spare's name begins with ``spare_``,    ``make vrt_proj_b`` in both grades on
+       ``SDF*`` cell for a register and stops when             and every register match and anchor leaves    the spare base, with the same edits as
+       a routed register is missing from the new               spares out. Revision B's ECO is seen to make  on release 1.2; ``revision_b-equiv`` and
+       synthesized netlist. The spare scan flops               the same edits on the spare base as on        the budget of ``make
+       of the routed front end are in no                       release 1.2 (68 flops).                       revision_b-owncheck``.
+       synthesized netlist, so ``make vrt_proj_b``
+       stops in both grades and no top of revision
+       B or C can be built.
+C3     The late change's exit buffers fill the       minor     The 15 um rule is measured on each base       The spare check of ``shuksan_vrt_eco``,
+       room below read-return stage 2 from y = 0.54            layout. The late change adds one island in    ``shuksan_vrt_eco_b`` and
+       um, a placement blockage in the base with no            that room within its cell budget and records  ``shuksan_vrt_eco_c``.
+       island. A buffer at (232.2, 0.54) stands                its own distance.
+       about 31 um from the nearest island.
+C4     The front end's spares take about 11 um2,     minor     Revision B's budget and placed-utilization    ``make revision_b-area-trials`` and
+       0.7 points of utilization, so revision B's              trials are counted again on the spare base.   ``revision_b-area-trials-1150`` on the
+       placed utilization goes to about 76.9% and                                                            spare base; the utilization row of
+       77.9%, and its pending figures and bounds                                                             ``signoff/pending``.
+       no longer hold.
+C5     Spares are tied and serve no function, but    minor     Spares are ECO provisions, as taps, fill and  The own targets check, with the counts
+       would add about 1.5% to the cell counts                 decap are: counted and reported apart, never  and the SLVT share with and without
+       that are held against the size estimate.                toward the size estimate. Cell counts and     spares; Specification, Sizes and Spare
+                                                               the SLVT share are given with and without     cells.
+                                                               them.
+C6     With floors of 0, a stored record of depth    minor     The Interface manual and the Integration      Interface, Output; revision C's bench,
+       15, confidence 3 and ``src`` 0 and a fill               notes state when fills can be told apart: a   which checks every fill against the
+       with three valid neighbours give the same               previous-stream floor of 9 or more.           model.
+       output record. Under revision B a floor of
+       1 or more made fills the only records of
+       confidence 0.
+C7     The router also moves neighbouring nets and   minor     Every net but the ECO's own is held while it  The own latency check of
+       clock trunks, and sign-off's ``clock_tree``             routes, and an own check compares the clock   ``vrt_stripe_c`` and
+       item compares cells, places and sinks only,             latency of every sink with the start's.       ``vrt_stripe_1150_c``; sign-off's
+       so a rerouted clock trunk passes while the                                                            ``slack``.
+       latencies move, against a hold slack of
+       +11.4 ps in the 1.15 GHz grade's stripe.
+C8     On a level laid out again, no ``frozen``      minor     An own check compares each level laid out     That check on every level of both
+       item holds the macro places or the supply               again with release 1.2's DEF: outline,        grades. It passes on the partitions and
+       grid, and ``placement`` counts every moved              partition outlines and places, macros, pins   fails on the tops' supply grid (C10).
+       cell, so nothing checked that they stay as              and pin order, supply shapes.
+       in release 1.2.
+C9     The late change's island held two spare scan  serious   The late change's island holds gates and      The spare check of ``shuksan_vrt_eco``;
+       flops in the room below read-return stage 2,            ties alone (12 cells). The frozen exception   sign-off's ``frozen`` of
+       where the frozen top's clock tree has no                is back to ``rr_out_*`` alone, and the spare  ``shuksan_vrt_eco``, ``_b`` and ``_c``.
+       leaf and the chains no place: they became               check accepts a gates-only island beyond the
+       new sinks of a frozen tree and new chain                grid.
+       places of a frozen layout.
+C10    The tops' supply grid, read from the routed   serious   Not fixed. The difference is there at the     The floorplan check of ``shuksan_vrt``
+       DEFs, differs from release 1.2's at 75                  grid stage already and follows the            and ``shuksan_vrt_1150`` (fails on 8
+       (base) and 112 (grade) shape ends on M2 to              partitions' new routing; outline, places,     supply items); pending row
+       M5 within 2.7 um of the partition outlines,             pins, M6 and M7 and the supply pins are as    ``release_1_2_supply_grid``.
+       where the top's grid stops at the                       in release 1.2. Listed in
+       partitions' routing-derived abstracts.                  ``signoff/pending``.
+C11    The front end's spares push revision B's      minor     The budget and trials are counted on the      ``make revision_b-area-trials`` in both
+       placed utilization further above the 75%                spare base, spares left out of the budget's   grades; pending row
+       ceiling.                                                base; no change within the budget meets 75%,  ``revision_b_placed_utilization``.
+                                                               so the pending row gives the new figures and
+                                                               bound.
+C12    The Specification said that every script      minor     The Specification says that the scripts       Specification, Spare cells.
+       leaves spares out, while revision C uses 28             leave unused spares out, and that a spare
+       of them.                                                that revision C uses is named in its mapping
+                                                               file.
+C13    The top's ``fab_clk`` domain has no spare     minor     Not fixed: a change in the fabric-clock       None; listed in the README.
+       flop, and 14 leaves of the top's ``clk``                domain would need a new cell. Listed as an
+       tree drive spare flops alone.                           open weakness.
+C14    The Interface manual did not say what a fill  minor     The Interface manual says that a fill with    Interface, Output; revision C's bench
+       of confidence 0 carries in revision C.                  no valid neighbour carries the zero vector    (``counts`` run).
+                                                               and confidence 0.
+C15    No hand-off views were made for revision C's  minor     ``make handoff-revision_c`` writes revision   ``make handoff-revision_c`` and
+       levels.                                                 C's views for the base, the late change and   ``handoff-revision_c-1150``.
+                                                               the 1.15 GHz grade.
+=====  ============================================  ========  ============================================  ========================================
+
+Cases C9 to C15 come from a second reading, by a reviewer who had no part
+in the work, of the built spare cells, revisions B and C on them and their
+documents, given the requirements and the changed plan first.
+
+The first reading also worked these cases and found them to hold:
+
+* the spare counts and their area;
+* revision C's five flops (the count's parity at the median's first stage
+  and the count at its output stage, since the registered rank target gives
+  the rest) and about 25 to 30 gates, against at least 24 spare flops in a
+  stripe;
+* spare flops on free-running leaves for the median's stages, which have no
+  enable, and ``rd_data``, which loads only with a valid median output;
+* field and stripe edges, which are masked before the count;
+* ``frozen`` with zero-cell goals for a metal-only change, and the seventeen
+  configurations.

@@ -52,8 +52,9 @@ Target                      What it builds
 ``LEVEL`` is ``vrt_stripe``, ``vrt_proj`` or ``shuksan_vrt``. ``THREADS``
 (default 4) sets the thread count of every tool, for example
 ``make vrt_stripe THREADS=8``. A layout repeats exactly at a fixed thread
-count. The recorded runs were built with ``THREADS=8``, so ``make signoff
-THREADS=8`` rebuilds the layouts that their figures describe.
+count. Release 1.3's recorded runs were built with ``THREADS=4`` (the
+default), so ``make signoff`` rebuilds the layouts that their figures
+describe.
 
 A stage runs again only when the content of one of its inputs changes: its
 script, ``flow/scripts/platform.tcl``, the tool hooks, any file in
@@ -74,9 +75,10 @@ synthesis script        ``1_synth.v``                       netlist and cell rep
 ``scan_swap.tcl``       ``2_2_scan_swap.odb``               flops swapped to scan flops
 ``pdn.tcl``             ``2_3_pdn.odb``                     power grid
 ``global_place.tcl``    ``3_1_global_place.odb``            first global placement
-``scan_stitch.tcl``     ``3_2_scan_stitch.odb``             chains stitched by location, placement refined
-``repair.tcl``          ``3_3_repair.odb``                  repair of design and timing
-``detail_place.tcl``    ``3_4_detail_place.odb``            legal placement
+``spares.tcl``          ``3_2_spares.odb``                  spare islands placed and fixed
+``scan_stitch.tcl``     ``3_3_scan_stitch.odb``             chains stitched by location, placement refined
+``repair.tcl``          ``3_4_repair.odb``                  repair of design and timing
+``detail_place.tcl``    ``3_5_detail_place.odb``            legal placement
 ``report.tcl``          ``reports/placed_timing.rpt``       setup and hold at SS and FF
 ``clock_tree.tcl``      ``4_1_cts.odb``                     clock tree, memories on it, setup repair
 ``hold.tcl``            ``4_2_hold.odb``                    hold repair
@@ -102,6 +104,28 @@ supply net, a grid that ``check_power_grid`` finds open, an illegal
 placement, any overflow in global routing, or a row that is not full after
 fill. After the scan stitch, ``check_setup`` must find nothing, with the
 scan controls held as in the ``func`` mode.
+
+The spare stage places the level's spare islands on their grid, in regions
+found by query, and fixes every spare cell, so that the later stages leave
+them where they stand. Each island's gate inputs and flop ``D`` pins are
+tied to its TIELO cell, and its flops are on ``clk`` and ``scan_en``, so
+the scan stitch takes them into the chains like any other flop. The rules
+are under Specification, Spare cells. Three settings in each level's
+``settings.tcl`` steer it:
+
+=================  ==========================================================
+Setting            Use
+=================  ==========================================================
+``spare_pitch``    the grid's starting pitch, 20 um at every level
+``spare_reach``    the distance, 12 um, within which every cell of the first
+                   global placement must have an island; islands join where
+                   a cell is farther, which leaves room under the 15 um rule
+                   for the cells that repair and the tree add
+``spare_share``    the least share of the first global placement's cells, in
+                   whole islands: 0.02 in the partitions and 0.03 at the top,
+                   since repair and the tree grow the count by about 18%;
+                   the pitch shrinks by a tenth until it is met
+=================  ==========================================================
 
 Clock tree
 ----------
@@ -178,7 +202,17 @@ owncheck-1150`` for the grade, ``make fourstate``, which covers both
 grades, since they share the RTL, and revision B's). It passes only when
 every run ends in SIGNOFF PASS and every own check passes.
 ``SIGNOFF_ARGS=--release`` applies the release bars, and ``SIGNOFF_JOBS``
-(default 7) sets the cores of each run.
+(default 7) sets the cores of each run. Revision C's partitions (the
+stripes of both grades) run with the first group and its three tops with
+revision B's.
+
+Seventeen configurations take longer than one working session, so the
+release's sign-off can also be run as one call for each revision, each in a
+clean checkout of the same commit: ``make signoff-revision_a``,
+``signoff-revision_b`` and ``signoff-revision_c``. Each builds every layout
+as ``make signoff`` does, then signs off the partitions that its tops read
+(revision B's tops read revision A's stripes, revision C's read revision
+B's front ends), its own tops and its own checks.
 
 Late change
 -----------
@@ -246,9 +280,9 @@ Step                        Work
 ``7_3_eco_fill``            fill
 ``6_final``                 database, DEF, netlist and extracted SPEF
 ``views/``                  LEF abstract (``eco/revision_b/abstract.tcl``:
-                            the wires' own shapes on M2, M4 and M5, where
-                            the tops run, revision A's bloated shapes on
-                            the other layers) and Liberty at SS, FF and
+                            the wires' own shapes on M2 to M5, where
+                            the tops run, bloated shapes on the other
+                            layers) and Liberty at SS, FF and
                             TT, each corner in a session of its own
 ==========================  ==============================================
 
@@ -284,6 +318,52 @@ neither worst slack falls. ``eco/revision_b/area_bound.py`` then prints the
 lowest utilization that the budget allows with timing set aside. The
 trials leave the ECO's databases as they are (run 503).
 
+Revision C
+----------
+
+Revision C, the count of valid neighbours in a filled block's confidence,
+is a metal-only ECO on release 1.3's routed stripe of each grade
+(``make vrt_stripe_c``, and ``make vrt_stripe_c-1150`` for the grade), built into
+``build/revision_c/vrt_stripe/`` (``build/1150/revision_c/vrt_stripe/``)
+from the grade's ``vrt_stripe/6_final.odb``. Make copies ``rtl/``,
+``model/`` and ``tb/`` to ``build/revision_c/source/`` and applies revision
+B's patches and then ``eco/revision_c/rtl.patch``, ``model.patch`` and
+``bench.patch`` to the copy, which both grades share.
+
+==========================  ==============================================
+Step                        Work
+==========================  ==============================================
+``1_synth.v``               the patched stripe, synthesized as
+                            revision A's
+``mapping.txt``             the change mapped onto spare cells: for each
+                            gate and flop that the change needs, the spare
+                            that takes it, and the nets that each of its
+                            pins joins
+``top_wires.txt``           the wires of the tops over every copy of the
+                            stripe (base and late change in the base
+                            grade, the grade's top in the other), in the
+                            stripe's coordinates
+``7_1_eco_edit``            the spares connected as the mapping gives and
+                            their tie connections cut; no cell added,
+                            moved, removed or resized
+``7_2_eco_route``           only the ECO's nets routed, with every other
+                            net of the stripe held as it is, clock nets
+                            included, and the tops' wires held as
+                            obstructions, whose shapes are then removed
+``6_final``                 database, DEF, netlist and extracted SPEF;
+                            the fill stays as it is
+``views/``                  LEF abstract, with the wires' own shapes where
+                            the tops run, and Liberty at SS, FF and TT
+==========================  ==============================================
+
+Revision C's tops (``make revision_c-layouts``, and
+``make revision_c-layouts-1150`` for the grade) are revision B's tops of release 1.3,
+the base and the late change in the base grade and the base in the
+1.15 GHz grade, written again by their final step with revision C's stripe
+views and merged with its GDS. No top cell changes. Their routing and LVS
+are checked before sign-off, and an own check compares the clock latency of
+every sink of each stripe with the start's.
+
 Continuous integration
 ----------------------
 
@@ -292,7 +372,7 @@ placement, with the checks above. Equivalence checking then proves that
 stage's netlist equal to the RTL, with ``scan_en`` held at 0 and the scan
 outputs taken off both designs, since the RTL ties them and the chains
 drive them. The floorplan and scan check then runs on the legal placement
-that follows (``3_4_detail_place``), since the keep-outs around the macros
+that follows (``3_5_detail_place``), since the keep-outs around the macros
 hold only once every cell stands in a row. Any failure stops ``make ci``
 with an error.
 

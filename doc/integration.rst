@@ -9,7 +9,10 @@ routed base that moves the read-return exit and tightens the output budgets.
 Both revisions have the same outline, partition outlines, supply grid and
 clock trees. Revision B of the function adds the vector floor to the front
 end and is built on both of them (see Revision B), while the base and the
-late change of releases 1.0 and 1.1 are revision A. This manual gives what
+late change of releases 1.0 and 1.1 are revision A. Release 1.3 adds spare
+cells to every level (see Spare cells), and revision C uses them to make the
+confidence of a filled block the count of its valid neighbours, as a
+metal-only change of the stripes (see Revision C). This manual gives what
 the chip needs beyond the ports of Interface.
 
 Connections
@@ -150,6 +153,51 @@ on top of the block's figures. The specification's limit of 3% static drop per r
 between the levels, whose drops add: 2.4% for the top and 0.6% for each
 partition.
 
+Power
+-----
+
+The block draws its power from ``VDD`` and returns it on ``VSS``. The
+memories' supply pins are named ``VDD`` and ``VSS`` in their LEF as well,
+and join the block's nets, so the block has no other supply. Each figure
+below is therefore the draw of ``VDD`` and the return on ``VSS`` alike.
+
+The figures are release 1.2's, from sign-off's power check in run 505
+(commit 81fac5f), until release 1.3's are measured. Sign-off measures each
+level's routed netlist, with extracted parasitics, at the typical corner
+(0.7 V, 25 C) in ``func``, with the activity of the testbench's
+``workload`` run: three fields of natural motion on both streams at full
+rate, with ``out_ready`` high. The run has no cell delays, so glitches are
+not counted. The top counts each partition instance with its partition's
+figure, so the four stripes all carry stripe 0's activity. Each memory is
+counted with the power of the kit's Liberty view, which is typical only, and
+sign-off adds the specification's figure to it (4 mW for each
+``fakeram_256x64`` and 1.5 mW for each ``fakeregfile_64x64``, 76 mW in all),
+because the partitions' sign-off configuration states that figure as the
+macros' power.
+
+==============================  =======  =======  =======  =======  =======  =======
+Figure (mW)                     A, base  A, late  A, 1.15  B, base  B, late  B, 1.15
+                                         change   GHz               change   GHz
+==============================  =======  =======  =======  =======  =======  =======
+standard cells                  44.01    44.09    47.69    44.17    44.25    47.86
+memories, Liberty views         94.84    94.84    102.70   94.84    94.84    102.70
+each memory counted once        138.85   138.93   150.38   139.01   139.09   150.55
+specification's memory figure   76.00    76.00    76.00    76.00    76.00    76.00
+as sign-off counts it           214.85   214.93   226.38   215.01   215.09   226.55
+==============================  =======  =======  =======  =======  =======  =======
+
+The figure as sign-off counts it is the power at which the static drop of
+every level was signed off. It is the one to budget the SoC's grid and IR
+drop with, and it lies above the block's expected draw, since each memory
+counts twice. At 0.7 V it is about 307 mA on each rail (323 to 324 mA in the
+1.15 GHz grade). The figure with each memory counted once is the best estimate of
+the heat that the block gives off, for thermal budgets. Both are estimates,
+because the memories' views are typical only.
+
+Release 1.3's figures, for revisions A, B and C on the spare cells, are
+FIGURE. Spare gates are tied and draw leakage only. Spare flops are on the
+clock tree and draw its power as well.
+
 The 1.15 GHz grade
 ------------------
 
@@ -223,6 +271,102 @@ stripe views                      revision A's
 The late change of revision B is built on the 1.06 GHz grade only, as that
 of revision A is. Its views are listed under Views.
 
+Revision C
+----------
+
+Revision C makes the confidence of a filled block the number of valid
+neighbours that its median was taken from, 1 to 8 (Interface, Output). It
+is revision B with its stripes changed by a metal-only ECO on release 1.3's
+routed stripe of each grade, with spare cells only. Its tops are release
+1.3's tops with revision B's front end and revision C's stripes, and no top
+cell changes.
+
+The one change that the SoC sees is the ``conf`` of a filled block, 0 to 8
+where revision B gives 0. A block with no valid neighbour keeps confidence 0
+and the zero vector. A fill with ``n`` valid neighbours reads the same as a
+stored record of depth 15, confidence ``n`` and ``src`` 0. Under revision B
+a floor of 1 or more kept fills apart from stored records, and under
+revision C only a floor of 9 or more does, on the layer of the previous
+field's stream (Interface, Output).
+
+For the SoC, revision C differs from release 1.3's revision B as follows,
+in the base, the late change and the 1.15 GHz grade alike.
+
+================================  ==================================================
+Item                              Revision C
+================================  ==================================================
+``conf`` of a filled block        the count of valid neighbours, 0 to 8
+ports, pins and pin order         revision B's
+top abstract                      revision B's
+outline and supply grid           revision B's
+clock ports and port budgets      revision B's, in both modes
+stripe netlist, layout, SPEF      its own, with the cells and places of revision
+                                  B's stripe and some spares connected
+front end views                   revision B's
+top netlist                       revision B's
+top GDS                           with revision C's stripes and revision B's front
+                                  end merged
+Liberty views                     revision B's ports; the stripe's and the top's
+                                  own arcs and clock insertion delays
+================================  ==================================================
+
+The late change of revision C is built on the 1.06 GHz grade only, as those
+of revisions A and B are.
+
+Spare cells
+-----------
+
+From release 1.3 every level of both grades holds spare cells, in every
+revision. They stand in islands of 14 RVT cells (``INVx2``, ``BUFx2``,
+``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``,
+``OAI22x1``, ``XOR2x1``, ``XNOR2x1``, two ``SDFHx1`` scan flops,
+``TIEHIx1`` and ``TIELOx1``), and no standard cell is farther than 15 um
+from an island. Every spare instance's name begins with ``spare_``.
+
+===========  ===========================================  ==========================
+Level        Place of the islands                         Spares (estimate)
+===========  ===========================================  ==========================
+stripe       between the macro columns, around the lanes  about 235
+             and the readout
+front end    across the whole front end                   105
+top          north band, crossbar regions, collector,     about 650, in about 50
+             read-return channels                         islands
+===========  ===========================================  ==========================
+
+The late change adds one island in the room below read-return stage 2, which
+its exit buffers fill. The Specification (Spare cells) gives the rules and
+the measured counts.
+
+The gates' inputs and the flops' ``D`` are tied low and the outputs are
+open, so the spares have no function until a change uses them. A spare flop
+is clocked by ``clk`` on a leaf of the tree with no clock gate ahead of it,
+has ``SE`` on ``scan_en``, and is stitched into its level's chains, so the
+chains of release 1.3 are longer than the lengths under Test, which are
+release 1.2's. Release 1.3's lengths, in flops, read by the own scan-shift
+check of each top (run 600):
+
+=====================  ======================  ==================  ==================
+Chains                 Revision A              Revision B and C,   Revision B and C,
+                                               1.06 GHz            1.15 GHz
+=====================  ======================  ==================  ==================
+0 to 15 (stripes)      882 (883 in 3, 7, 11    as revision A       as revision A
+                       and 15)
+16 to 19 (front end)   416, 416, 416, 417      416, 437, 453, 427  419, 436, 451, 427
+20 to 22 (``clk``)     1,993, 1,994, 1,994     as revision A       as revision A
+                       (1.15 GHz: 1,994,
+                       1,994, 1,995)
+23 (``fab_clk``)       646                     646                 646
+=====================  ======================  ==================  ==================
+
+A change that uses a spare
+connects its inputs and outputs with metal and cuts its tie connections. No
+cell is added, moved, removed or resized, so only metal and via masks
+change, and a used spare flop keeps its place in its chain.
+
+The outline, partition outlines, macro places, pins and pin order and the
+supply grid are those of release 1.2, so the block's abstract changes only
+inside.
+
 Test
 ----
 
@@ -268,9 +412,12 @@ Folder                    Views of                                   Target
 ``revision_b/eco``        revision B, late change                    ``make handoff-revision_b-eco``
 ``1150/base``             revision A, 1.15 GHz grade                 ``make handoff-1150``
 ``1150/revision_b/base``  revision B, 1.15 GHz grade                 ``make handoff-revision_b-1150``
+``revision_c/base``       revision C, base                           ``make handoff-revision_c``
+``revision_c/eco``        revision C, late change                    ``make handoff-revision_c``
+``1150/revision_c/base``  revision C, 1.15 GHz grade                 ``make handoff-revision_c-1150``
 ========================  =========================================  ===============================
 
-``make handoff-revision_b`` writes the three folders of revision B. The grade's
+``make handoff-revision_b`` writes the three folders of revision B, and ``make handoff-revision_c`` the three of revision C, after revision B's, whose front end it takes. The grade's
 revision B folder is written after the grade's revision A folder, whose
 stripe views it takes.
 
@@ -286,6 +433,11 @@ Folder                Layouts                                             Constr
                       the front end in ``build/revision_b/vrt_proj/``
 ``revision_b/eco``    the top in ``build/revision_b/shuksan_vrt_eco/``    the top's as in ``eco``, a partition's as in the
                                                                           base
+``revision_c/base``   the top in ``build/revision_c/shuksan_vrt/``,       as in the base
+                      the stripe in ``build/revision_c/vrt_stripe/``,
+                      the front end as in ``revision_b/base``
+``revision_c/eco``    the top in ``build/revision_c/shuksan_vrt_eco/``,   the top's as in ``eco``, a partition's as in the
+                      the partitions as in ``revision_c/base``            base
 ====================  ==================================================  ===================================================
 
 The grade's folders take their layouts from the same places below

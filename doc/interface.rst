@@ -148,7 +148,8 @@ Revision B drops unreliable records before projection, so that a block
 reached only by them is filled from its neighbours like any other empty
 block. Revision A ignores opcode 2, so a source that sent opcode 2 words to
 revision A sets floors in revision B. With every floor at 0 the two
-revisions give the same output.
+revisions give the same output. Revision C keeps revision B's floor
+unchanged.
 
 Each stream has a pending floor and a field floor for each layer. A floor
 word sets the pending floors of its stream when the stream takes it, in the
@@ -231,9 +232,44 @@ other block is filled:
   that layer;
 * the lower median of ``n`` values is the value at position ``(n - 1) / 2``,
   rounded down and counted from 0, after sorting them as signed numbers;
-* its depth is 15, its confidence 0 and its ``src`` 0;
-* a block with no valid neighbour gets a zero vector with the same depth,
-  confidence and ``src``.
+* its depth is 15 and its ``src`` 0;
+* its confidence is 0 in revisions A and B, and in revision C the number of
+  its valid neighbours, 1 to 8;
+* a block with no valid neighbour gets a zero vector, depth 15, confidence 0
+  and ``src`` 0, in every revision.
+
+A fill with ``n`` valid neighbours therefore gives the same 32 bits as a
+stored record with the same vector, depth 15, confidence ``n`` and ``src``
+0. A stored record with ``src`` 0 comes from the previous-field stream, so
+its confidence is at least that stream's field floor of its layer for the
+field being output (Vector floor), and the next stream's floors play no
+part. A record whose depth is not 15 or whose ``src`` is 1 is always a
+stored record. For a record of depth 15 and ``src`` 0, with ``f`` the
+previous stream's field floor of its layer:
+
+========  ==========  =========================================================
+Revision  ``f``       Record of depth 15 and ``src`` 0
+========  ==========  =========================================================
+A         none        a stored record if its confidence is 1 or more; with a
+                      confidence of 0 it may be a fill or a stored record
+B         0           as in revision A
+B         1 to 255    a fill if its confidence is 0, a stored record otherwise
+C         0           a stored record if its confidence is 9 or more; with a
+                      confidence of 0 to 8 it may be a fill or a stored record
+C         1 to 8      a fill if its confidence is below ``f``, a stored record
+                      if it is 9 or more; with a confidence from ``f`` to 8 it
+                      may be either
+C         9 to 255    a fill if its confidence is 0 to 8, a stored record
+                      otherwise
+========  ==========  =========================================================
+
+Under revision C a fill with confidence 0 always carries the zero vector,
+so a record of depth 15, ``src`` 0 and confidence 0 whose vector is not zero
+is a stored record in each of revision C's rows above.
+
+Under revision B a floor of 1 or more therefore keeps fills apart from
+stored records by the record alone, and under revision C only a floor of 9
+or more does. A floor is 8 bits, so every such floor can be set.
 
 Throughput
 ----------

@@ -334,6 +334,10 @@ and 24 macros are placed, against the first plan's 115,000; 30,900 of them
 are unique at synthesis, against 52,000. The counts come from the flow's
 reports of the runs recorded under Runs.
 
+From release 1.3 every level also holds spare cells. They are left out of
+these counts and of every comparison with the planned size, and are given
+apart under Spare cells.
+
 The floorplan, with the outline that these sizes give, is in Floorplan.
 
 RTL freeze
@@ -452,3 +456,181 @@ stripe cell, and at most 200 cells of the top. The three tops of revision B
 (base, late change and 1.15 GHz grade) are the routed tops of revision A with
 revision B's front end views and GDS. Their own cells change only for
 boundary repair.
+
+Spare cells
+-----------
+
+Releases 1.0 to 1.2 have no spare cells, so a change of the logic after the
+base layers are made needs a new mask set. From release 1.3 every level of
+both grades holds spare cells, and revisions A and B are laid out again on
+them with the same RTL, constraints and stages. A later change of the logic
+can then be made in metal alone (see Revision C).
+
+The spares stand in islands of one mix. The mix holds the gates that a
+metal change of this design needs: inverters and buffers, the two-input
+gates and the AND-OR and OR-AND gates that form enables and selects into
+existing registers, exclusive gates for counts, parities and compares, scan
+flops for new register bits, and the tie cells. Every cell is RVT
+(``_ASAP7_75t_R``).
+
+=========================  ======  ==================================
+Cell                       Count   Use
+=========================  ======  ==================================
+``INVx2``, ``BUFx2``       1 each  polarity, small repair
+``NAND2x1``, ``NOR2x1``    1 each  enables, masks
+``AOI21x1``, ``OAI21x1``   1 each  selects
+``AOI22x1``, ``OAI22x1``   1 each  selects of two sources
+``XOR2x1``, ``XNOR2x1``    1 each  counts, parities, compares
+``SDFHx1``                 2       new register bits
+``TIELOx1``                1       ties the island's inputs
+``TIEHIx1``                1       a constant 1 for a later change
+=========================  ======  ==================================
+
+At least 1.5% of each level's placed standard cells are spares, and scan
+flops are at least a tenth of the spares (2 of the 14 cells of an island).
+The islands stand on a grid over the level's standard-cell area, so that no
+standard cell is farther than 15 um from an island. The count is a whole
+number of islands, so the larger of the two rules sets it. The estimates
+below count 1.5% of release 1.2's placed cells in the partitions and the grid
+at the top.
+
+=============  ===============================  ========================  ========================
+Level          Spares (estimate)                1.06 GHz                  1.15 GHz
+=============  ===============================  ========================  ========================
+stripe         about 235                        308, 22 islands, 11.8 um  308, 22 islands, 11.9 um
+front end      105                              126, 9 islands, 11.8 um   126, 9 islands, 11.7 um
+top            about 650, in about 50 islands   1,204, 86 islands,        1,218, 87 islands,
+                                                12.5 um                   12.6 um
+late change    the base top's and one island    1,216, 87 islands         not built
+                                                (one of 12 cells),
+                                                12.5 um
+=============  ===============================  ========================  ========================
+
+The grade columns give the spares, the islands and the largest distance from
+a standard cell to an island, measured by the own spare check on each base
+layout of release 1.3 (run 600). The distance rule, not the share, sets
+every count: the stripe's spares are 1.97% of its 15,633 placed standard
+cells, the front end's 1.81% of 6,961 and the top's 5.41% of 22,264. Each level's run
+also records the spares by type and a picture with the islands marked.
+
+The spare stage finds the places of the islands by query from the data
+flow's regions. In the stripe they stand between the macro columns' halos,
+around the two lanes and the readout, and in the front end across its whole
+core. At the top they stand in the north band, the crossbar regions, the
+collector and the read-return channels. The late change fills the room
+below read-return stage 2 with its exit buffers, where the base keeps a
+placement blockage and no island. It adds one island there within its cell
+budget and records its own distance.
+The islands are placed by these rules alone, with no planned change in view.
+
+The stage runs after the first global placement and before the scan stitch
+(Implementation flow, Stages). It places the islands and fixes them in
+place, so that repair, detailed placement and legalization leave them.
+Every gate input and every flop ``D`` of an island is tied to the island's
+TIELO, and every output is open. The TIEHI drives nothing until a change
+needs it.
+
+A spare flop is an ordinary sink of the level's core clock tree: its ``CLK``
+is on ``clk`` with no clock gate ahead of it, so it stands on a
+free-running leaf, and its ``SE`` is on ``scan_en``. The scan stitch orders
+it into the level's chains by location like any other flop, so a flop that a
+change later uses keeps its place in its chain and still shifts.
+
+Every spare instance's name begins with ``spare_`` and carries its island's
+index (``spare_i07_nand2``). Every script that matches registers or cells
+between netlists (revision B's patch, the change budgets) leaves unused
+spares out by that prefix. A spare that revision C uses is named in its
+mapping file with the register or gate that it takes.
+
+A metal-only change uses a spare by connecting its inputs and outputs with
+metal and cutting its tie connections. No cell is added, moved, removed or
+resized, fill included, so only metal and via masks change.
+
+Spares are ECO provisions, as taps, fill and decap are. They are counted and
+reported apart and never toward the size estimate, and the own checks give
+the cell counts and the SLVT share without them as well as with them. They
+count in the placed utilization, but not in the start utilization (53% in
+the stripe, 58% in the front end) from which the cores are sized.
+
+The outline, the partition outlines and places, the macro places, the pins
+and pin order and the supply grid stay as in release 1.2, so the SoC's
+abstract changes only inside. Sign-off's ``frozen`` check cannot hold them
+on a level that is placed again, so an own check compares each level laid
+out again with release 1.2's DEF and fails on any difference. The late
+change and revision B's front-end ECO run again on the new routed base, with
+their budgets counted on it. Revision B's ECO leaves the spares out of its
+register match and its anchors, and must make the same edits as on release
+1.2 (68 new flops). Its placed-utilization trials are counted again on the new base.
+Releases 1.0 to 1.2 stay buildable from their own commits.
+
+Revision C
+----------
+
+Revision C makes the confidence of a filled block the number of valid
+neighbours that its median was taken from, 1 to 8, so that the interpolator
+can weigh a filled vector by its support (Interface, Output). A block with
+no valid neighbour keeps confidence 0 and the zero vector. Stored blocks,
+depth, ``src``, vectors, order, ports, latency and throughput do not change.
+Revision C is revision B with this change: the front end is revision B's,
+the stripes change, and the top's own logic does not.
+
+The count of valid neighbours is formed at the median's first stage, where
+it already sets the rank target, ``(count - 1) / 2`` rounded down. That
+stage keeps the count's parity in one flop beside the registered target.
+The median's output stage forms the count again as ``2 * target + 2 -
+parity`` and registers it in four flops beside the median. With no valid
+neighbour the target is 7 and the count wraps to 0. The readout selects the
+count into ``conf`` where it forms a filled record. This is five flops and
+23 gates in each stripe, 28 of its 308 spares (run 602). Only the ``vx`` median's count is used,
+since both medians see the same neighbours. The median's stages have no
+enable, so spare flops on free-running leaves can serve as their flops.
+
+The design with spares (release 1.3) is frozen. Revision C's changes to the
+RTL, the model and the bench are patches on top of revision B's, which make
+applies to a copy.
+
+Revision C's stripe, in each grade, is a metal-only ECO on release 1.3's
+routed stripe. The change is mapped onto the stripe's spare cells, the
+spares are connected and their tie connections cut, and every changed shape
+is on a metal or via layer. The clock tree's cells, places and sinks stay,
+since a spare flop is already a sink, and a used spare flop keeps its place
+in its chain.
+
+One stripe layout stands in four places in each top that uses it (the base
+and the late change for the 1.06 GHz stripe, the grade's top for the other),
+and the tops route their own M4 and M5 wires to the stripe's pins through
+openings in its abstract. The ECO therefore routes only its own nets, with
+every other net of the stripe held as it is, clock nets included, and with
+the union of the tops' wires over every copy of the stripe, in the stripe's
+coordinates, held as obstructions. Revision C's stripe abstract keeps the
+wires' own shapes where the tops' wires run. An own check compares the clock
+latency of every sink of the stripe with that of the start.
+
+Timing closes with the base's limits and margins in both grades, with no new
+exception. In metal alone a setup or hold miss can be mended only with spare
+cells and wiring, and a miss that they cannot mend is listed, not waived.
+Sign-off's ``frozen`` check keeps the base layers, placement, clock tree,
+ports, pins, pin order and outline of release 1.3's routed stripe, with no
+cell added, removed, moved or resized as its goals. Equivalence is proved
+between the routed stripe and revision C's resynthesized RTL. The masks that
+change and the spares used and left are recorded.
+
+Revision C's three tops (base, late change and 1.15 GHz grade) take revision
+B's front end and revision C's stripes. No top cell changes, and ``frozen``
+starts from release 1.3's routed top. Their routing and LVS are checked
+before sign-off.
+
+Each configuration includes the locked limits of its revision A level.
+There are seventeen in all:
+
+=========  =============================  =============================  =============================
+Level      Revision A                     Revision B                     Revision C
+=========  =============================  =============================  =============================
+stripe     ``vrt_stripe``,                revision A's                   ``vrt_stripe_c``,
+           ``vrt_stripe_1150``                                           ``vrt_stripe_1150_c``
+front end  ``vrt_proj``,                  ``vrt_proj_b``,                revision B's
+           ``vrt_proj_1150``              ``vrt_proj_1150_b``
+top        ``shuksan_vrt``,               ``shuksan_vrt_b``,             ``shuksan_vrt_c``,
+           ``shuksan_vrt_eco``,           ``shuksan_vrt_eco_b``,         ``shuksan_vrt_eco_c``,
+           ``shuksan_vrt_1150``           ``shuksan_vrt_1150_b``         ``shuksan_vrt_1150_c``
+=========  =============================  =============================  =============================
