@@ -68,3 +68,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 503,vrt_proj_1150_b,global route (area trial 3),12.7,0.0,12.0,-,-,1192.4
 504,all levels of both revisions and grades,make signoff from a clean checkout with the release bars; revision B's tops fail frozen and goals only (tool),12.5,0.0,9.5,0,0,-
 505,all levels of both revisions and grades,make signoff from a clean checkout with the release bars; all twelve SIGNOFF PASS (revision B base top run again alone after an out-of-memory kill),12.5,0.0,9.5,0,0,-
+600,all levels of both grades,spare base: every layout rebuilt from an empty build; partitions SIGNOFF PASS with --record; spares 308/126/1204 per stripe/front end/top,15.1,0.0,14.0,0,0,-
