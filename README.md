@@ -17,6 +17,68 @@ both grades and ships beside revision A.
 
 ## Status
 
+### Release 1.3: spare cells, and revision C (in progress)
+
+Figures from runs 600 and 602 (working build of commits 298e9cb to
+6eee670, whose build inputs equal those of commit f112373). Every level of
+both grades now holds spare-cell islands (see
+[Specification](doc/spec.rst), Spare cells), and revision C, a filled
+block's confidence as its count of valid neighbours, is a metal-only ECO on
+28 of each stripe's 308 spares.
+
+| Level | Rev. | Verdict | Setup / hold | Cells with (without) spares | Spares, islands, largest distance | IR VDD / VSS | Power | Run |
+|---|---|---|---|---|---|---|---|---|
+| `vrt_stripe` | A, B | SIGNOFF PASS | +15.1 / +14.0 ps | 15,941 (15,633) | 308, 22, 11.8 um | 0.41 / 0.38% | 50.68 mW | 600 |
+| `vrt_proj` | A | SIGNOFF PASS | +34.9 / +14.1 ps | 7,087 (6,961) | 126, 9, 11.8 um | 0.13 / 0.13% | 3.84 mW | 600 |
+| `shuksan_vrt` | A | SIGNOFF PASS | +73.0 / +14.6 ps | 23,468 (22,264) | 1,204, 86, 12.5 um | 1.26 / 1.29% | 215.2 mW | 600 |
+| `shuksan_vrt_eco` | A | SIGNOFF PASS | +28.9 / +15.5 ps | 23,154 (21,938) | 1,216, 87, 12.5 um | 1.26 / 1.29% | 215.3 mW | 600 |
+| `vrt_proj_b` | B | SIGNOFF PASS | +31.1 / +11.0 ps | 7,402 (7,276) | 126, 9, 11.8 um | 0.14 / 0.14% | 4.01 mW | 600 |
+| `shuksan_vrt_b`, `_eco_b` | B | every check passed, power, IR and levels in a second call | as revision A's tops | | | | | 602 |
+| `vrt_stripe_c` | C | SIGNOFF PASS | +15.1 / +14.0 ps | 15,941 (15,633) | 28 used, 280 left | 0.41 / 0.38% | 50.68 mW | 602 |
+| `shuksan_vrt_c` | C | SIGNOFF PASS | +73.0 / +14.6 ps | 23,468 | | 1.26 / 1.29% | 215.4 mW | 602 |
+| `shuksan_vrt_eco_c` | C | SIGNOFF PASS | +28.9 / +15.5 ps | 23,154 | | 1.26 / 1.29% | 215.5 mW | 602 |
+| `vrt_stripe_1150` | A, B | SIGNOFF PASS | +13.8 / +13.5 ps | 16,068 (15,760) | 308, 22, 11.9 um | 0.44 / 0.40% | 53.28 mW | 600 |
+| `vrt_proj_1150` | A | SIGNOFF PASS | +39.4 / +13.2 ps | 7,170 (7,044) | 126, 9, 11.7 um | 0.14 / 0.13% | 4.19 mW | 600 |
+| `shuksan_vrt_1150` | A | SIGNOFF PASS | +80.1 / +9.3 ps | 23,887 (22,669) | 1,218, 87, 12.6 um | 1.32 / 1.35% | 227.2 mW | 600 |
+| `vrt_proj_1150_b` | B | SIGNOFF PASS | +37.3 / +12.4 ps | 7,484 (7,358) | 126, 9, 11.7 um | 0.15 / 0.15% | 4.36 mW | 600 |
+| `shuksan_vrt_1150_b` | B | every check passed, power, IR and levels in a second call | +80.1 / +9.3 ps | | | | | 602 |
+| `vrt_stripe_1150_c` | C | SIGNOFF PASS | +13.8 / +14.3 ps | 16,068 (15,760) | 28 used, 280 left | 0.44 / 0.40% | 53.29 mW | 602 |
+| `shuksan_vrt_1150_c` | C | SIGNOFF PASS | +80.0 / +9.3 ps | 23,887 | | 1.32 / 1.35% | 227.4 mW | 602 |
+
+Revision A's tops were signed off on these layouts before run 600's build
+(figures in `runs/signoff.csv`); their IR is read from revision C's tops,
+whose DEFs are the same. Own checks on the spare base: scan shift through
+every chain, flat timing (revision A +30.7 / +13.2 ps, skew 44.0 ps; grade
++17.2 / +9.8 ps; revisions B and C +26.0 / +11.6 ps), SLVT 1.1% and 1.8%,
+spare checks, the late change's budget (677 of 1,500 cells), revision B's
+budgets (315 of 348, 314 of 352) and equivalence, revision C's metal-only,
+latency (within 0.49 ps of the start), change-path and four-state checks:
+all pass.
+
+Open in release 1.3:
+
+- **The release call has not been run.** Seventeen configurations, split
+  by revision with `make signoff-revision_a`, `-revision_b` and
+  `-revision_c` and `SIGNOFF_ARGS=--release`, each in a clean checkout of
+  one commit; until then nothing of release 1.3 is released, and CI has
+  not been run on this release's last commit.
+- Revision B's three tops: `power`, `ir` and `levels` were run again on
+  their own after revision A's partitions (run 602), so no single run of
+  theirs has yet given SIGNOFF PASS.
+- The tops' supply grid differs from release 1.2's at 75 and 112 shape ends
+  next to the partitions (`signoff/pending`, `release_1_2_supply_grid`).
+- Revision B's front end is at 77.4% and 77.6% placed utilization against
+  the flow's own 75% ceiling (`signoff/pending`,
+  `revision_b_placed_utilization`).
+- The top's `fab_clk` domain has no spare flop, and 14 leaves of its `clk`
+  tree drive spare flops alone.
+- Surviving mutants outside revision C's logic (stripe 2, top 3) have no
+  new test yet.
+- `make handoff-revision_c` ran before revision B's front-end abstract took
+  the wires' own shapes on M3, and has not been run since.
+
+### Release 1.2
+
 The figures below come from the sign-off runs recorded under [runs/](runs/)
 and from the project's own checks. Revision A's layouts are those of
 release 1.1 (base from commit c9dc946, runs 200 and 204; late change from
