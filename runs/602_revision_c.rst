@@ -75,9 +75,11 @@ Revision B's tops
 (27, 29 and 27 passed): they read revision A's partition reports under
 ``build/signoff/``, which this build had not yet written. Revision A's
 partitions were then signed off (run 600) and the three checks run again
-with ``--only power,ir,levels --record`` and their own ``--out``; that
-call had not ended when this record was written. Setup / hold: +73.0 /
-+14.6, +28.9 / +15.5 and +80.1 / +9.3 ps.
+with ``--only power,ir,levels --record`` and their own ``--out``: all
+three checks passed on each top (SIGNOFF PARTIAL, as ``--only`` gives):
+215.38, 215.45 and 227.34 mW, IR 1.26 / 1.29%, 1.26 / 1.29% and 1.32 /
+1.35%. Setup / hold: +73.0 / +14.6, +28.9 / +15.5 and +80.1 / +9.3 ps.
+No single run of these tops has yet given SIGNOFF PASS.
 
 Not run
 -------

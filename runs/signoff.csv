@@ -46,6 +46,7 @@ shuksan_vrt_1150_b,hold_slack_ns,0.00932
 shuksan_vrt_1150_b,max_delays_ns,12.1196
 shuksan_vrt_1150_b,outline_aspect,1.99525
 shuksan_vrt_1150_b,period_ns,0.8696
+shuksan_vrt_1150_b,power_mw,227.336
 shuksan_vrt_1150_b,setup_slack_ns,0.080069
 shuksan_vrt_1150_b,synth_cells,11982
 shuksan_vrt_1150_b,timed_endpoints,28844
@@ -81,6 +82,7 @@ shuksan_vrt_b,hold_slack_ns,0.014639
 shuksan_vrt_b,max_delays_ns,12.193
 shuksan_vrt_b,outline_aspect,1.99525
 shuksan_vrt_b,period_ns,0.943
+shuksan_vrt_b,power_mw,215.382
 shuksan_vrt_b,setup_slack_ns,0.073021
 shuksan_vrt_b,synth_cells,11963
 shuksan_vrt_b,timed_endpoints,28840
@@ -133,7 +135,7 @@ shuksan_vrt_eco_b,hold_slack_ns,0.01551
 shuksan_vrt_eco_b,max_delays_ns,12.193
 shuksan_vrt_eco_b,outline_aspect,1.99525
 shuksan_vrt_eco_b,period_ns,0.943
-shuksan_vrt_eco_b,power_mw,12.7291
+shuksan_vrt_eco_b,power_mw,215.449
 shuksan_vrt_eco_b,setup_slack_ns,0.028866
 shuksan_vrt_eco_b,synth_cells,11963
 shuksan_vrt_eco_b,timed_endpoints,28840

@@ -33,7 +33,7 @@ block's confidence as its count of valid neighbours, is a metal-only ECO on
 | `shuksan_vrt` | A | SIGNOFF PASS | +73.0 / +14.6 ps | 23,468 (22,264) | 1,204, 86, 12.5 um | 1.26 / 1.29% | 215.2 mW | 600 |
 | `shuksan_vrt_eco` | A | SIGNOFF PASS | +28.9 / +15.5 ps | 23,154 (21,938) | 1,216, 87, 12.5 um | 1.26 / 1.29% | 215.3 mW | 600 |
 | `vrt_proj_b` | B | SIGNOFF PASS | +31.1 / +11.0 ps | 7,402 (7,276) | 126, 9, 11.8 um | 0.14 / 0.14% | 4.01 mW | 600 |
-| `shuksan_vrt_b`, `_eco_b` | B | every check passed, power, IR and levels in a second call | as revision A's tops | | | | | 602 |
+| `shuksan_vrt_b`, `_eco_b` | B | every check passed, power, IR and levels in a second call | as revision A's tops | | | 1.26 / 1.29% | 215.4, 215.5 mW | 602 |
 | `vrt_stripe_c` | C | SIGNOFF PASS | +15.1 / +14.0 ps | 15,941 (15,633) | 28 used, 280 left | 0.41 / 0.38% | 50.68 mW | 602 |
 | `shuksan_vrt_c` | C | SIGNOFF PASS | +73.0 / +14.6 ps | 23,468 | | 1.26 / 1.29% | 215.4 mW | 602 |
 | `shuksan_vrt_eco_c` | C | SIGNOFF PASS | +28.9 / +15.5 ps | 23,154 | | 1.26 / 1.29% | 215.5 mW | 602 |
@@ -41,7 +41,7 @@ block's confidence as its count of valid neighbours, is a metal-only ECO on
 | `vrt_proj_1150` | A | SIGNOFF PASS | +39.4 / +13.2 ps | 7,170 (7,044) | 126, 9, 11.7 um | 0.14 / 0.13% | 4.19 mW | 600 |
 | `shuksan_vrt_1150` | A | SIGNOFF PASS | +80.1 / +9.3 ps | 23,887 (22,669) | 1,218, 87, 12.6 um | 1.32 / 1.35% | 227.2 mW | 600 |
 | `vrt_proj_1150_b` | B | SIGNOFF PASS | +37.3 / +12.4 ps | 7,484 (7,358) | 126, 9, 11.7 um | 0.15 / 0.15% | 4.36 mW | 600 |
-| `shuksan_vrt_1150_b` | B | every check passed, power, IR and levels in a second call | +80.1 / +9.3 ps | | | | | 602 |
+| `shuksan_vrt_1150_b` | B | every check passed, power, IR and levels in a second call | +80.1 / +9.3 ps | | | 1.32 / 1.35% | 227.3 mW | 602 |
 | `vrt_stripe_1150_c` | C | SIGNOFF PASS | +13.8 / +14.3 ps | 16,068 (15,760) | 28 used, 280 left | 0.44 / 0.40% | 53.29 mW | 602 |
 | `shuksan_vrt_1150_c` | C | SIGNOFF PASS | +80.0 / +9.3 ps | 23,887 | | 1.32 / 1.35% | 227.4 mW | 602 |
 
