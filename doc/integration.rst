@@ -194,8 +194,20 @@ counts twice. At 0.7 V it is about 307 mA on each rail (323 to 324 mA in the
 the heat that the block gives off, for thermal budgets. Both are estimates,
 because the memories' views are typical only.
 
-Release 1.3's figures, for revisions A, B and C on the spare cells, are
-FIGURE. Spare gates are tied and draw leakage only. Spare flops are on the
+Release 1.3's figures as sign-off counts them, for revisions A, B and C
+on the spare cells, are these (runs 600 and 602). Revision A's and B's
+lie 0.35 to 0.79 mW (0.17 to 0.35%) above release 1.2's. At 0.7 V they are 307.5 to 307.8 mA
+on each rail, and 324.5 to 324.8 mA in the 1.15 GHz grade.
+
+==========  =======  ============  ========
+Revision    base     late change   1.15 GHz
+==========  =======  ============  ========
+A           215.22   215.28        227.17
+B           215.38   215.45        227.34
+C           215.40   215.47        227.36
+==========  =======  ============  ========
+
+Spare gates are tied and draw leakage only. Spare flops are on the
 clock tree and draw its power as well.
 
 The 1.15 GHz grade

@@ -69,4 +69,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 504,all levels of both revisions and grades,make signoff from a clean checkout with the release bars; revision B's tops fail frozen and goals only (tool),12.5,0.0,9.5,0,0,-
 505,all levels of both revisions and grades,make signoff from a clean checkout with the release bars; all twelve SIGNOFF PASS (revision B base top run again alone after an out-of-memory kill),12.5,0.0,9.5,0,0,-
 600,all levels of both grades,spare base: every layout rebuilt from an empty build; partitions SIGNOFF PASS with --record; spares 308/126/1204 per stripe/front end/top,15.1,0.0,14.0,0,0,-
+601,vrt_proj_b and shuksan_vrt_eco,revision B front-end ECO and late change on the spare base: budgets 315/348 and 314/352; late change 677/1500; area trials best 77.05%/77.19%,23.4,0.0,11.9,-,0,1213.8
 602,vrt_stripe_c and tops of revision C,metal-only ECO on 28 spares; five configurations SIGNOFF PASS in the working build,15.1,0.0,14.0,0,0,-
