@@ -11,73 +11,119 @@ and the top. A second implementation of the same RTL and floorplan, the
 1.15 GHz grade, closes at 869.6 ps for the SoC's faster speed grade.
 Revision B of the function adds the vector floor, which drops unreliable
 vectors before projection; it is built as an ECO on the routed front end of
-both grades and ships beside revision A.
+both grades and ships beside revision A. Every level of both grades holds
+islands of spare cells, and revision C, in which a filled block's
+confidence is the count of valid neighbours its median was taken from, is a
+metal-only ECO of the routed stripes on those spares.
 
 ![Placed top level: the stripes along the south edge, the front end and the top's regions in the north band, cell density in blue](doc/images/shuksan_vrt_placed.png)
 
 ## Status
 
-### Release 1.3: spare cells, and revision C (in progress)
+### Release 1.3: spare cells, and revision C
 
-Figures from runs 600 and 602 (working build of commits 298e9cb to
-6eee670, whose build inputs equal those of commit f112373). Every level of
-both grades now holds spare-cell islands (see
-[Specification](doc/spec.rst), Spare cells), and revision C, a filled
-block's confidence as its count of valid neighbours, is a metal-only ECO on
-28 of each stripe's 308 spares.
+Release 1.3 is commit cdfec0a, signed off by run 603: `make -j4 THREADS=4
+signoff SIGNOFF_ARGS=--release` in a clean checkout of that commit built
+every layout of revisions A, B and C in both grades and gave SIGNOFF PASS
+under the release bars for all seventeen configurations, each within 2% of
+its recorded figures. Every own check passed but the two items listed in
+`signoff/pending` (below). Every level of both grades holds spare-cell
+islands (see [Specification](doc/spec.rst), Spare cells), and revision C,
+a filled block's confidence as its count of valid neighbours, is a
+metal-only ECO on 28 of each stripe's 308 spares.
+
+All figures below are run 603's, at commit cdfec0a, from sign-off's
+reports; the spares' counts and distances are the own spare check's (run
+600, same layouts). Cells are placed cells with spares (without).
 
 | Level | Rev. | Verdict | Setup / hold | Cells with (without) spares | Spares, islands, largest distance | IR VDD / VSS | Power | Run |
 |---|---|---|---|---|---|---|---|---|
-| `vrt_stripe` | A, B | SIGNOFF PASS | +15.1 / +14.0 ps | 15,941 (15,633) | 308, 22, 11.8 um | 0.41 / 0.38% | 50.68 mW | 600 |
-| `vrt_proj` | A | SIGNOFF PASS | +34.9 / +14.1 ps | 7,087 (6,961) | 126, 9, 11.8 um | 0.13 / 0.13% | 3.84 mW | 600 |
-| `shuksan_vrt` | A | SIGNOFF PASS | +73.0 / +14.6 ps | 23,468 (22,264) | 1,204, 86, 12.5 um | 1.26 / 1.29% | 215.2 mW | 600 |
-| `shuksan_vrt_eco` | A | SIGNOFF PASS | +28.9 / +15.5 ps | 23,154 (21,938) | 1,216, 87, 12.5 um | 1.26 / 1.29% | 215.3 mW | 600 |
-| `vrt_proj_b` | B | SIGNOFF PASS | +31.1 / +11.0 ps | 7,402 (7,276) | 126, 9, 11.8 um | 0.14 / 0.14% | 4.01 mW | 600 |
-| `shuksan_vrt_b`, `_eco_b` | B | every check passed, power, IR and levels in a second call | as revision A's tops | | | 1.26 / 1.29% | 215.4, 215.5 mW | 602 |
-| `vrt_stripe_c` | C | SIGNOFF PASS | +15.1 / +14.0 ps | 15,941 (15,633) | 28 used, 280 left | 0.41 / 0.38% | 50.68 mW | 602 |
-| `shuksan_vrt_c` | C | SIGNOFF PASS | +73.0 / +14.6 ps | 23,468 | | 1.26 / 1.29% | 215.4 mW | 602 |
-| `shuksan_vrt_eco_c` | C | SIGNOFF PASS | +28.9 / +15.5 ps | 23,154 | | 1.26 / 1.29% | 215.5 mW | 602 |
-| `vrt_stripe_1150` | A, B | SIGNOFF PASS | +13.8 / +13.5 ps | 16,068 (15,760) | 308, 22, 11.9 um | 0.44 / 0.40% | 53.28 mW | 600 |
-| `vrt_proj_1150` | A | SIGNOFF PASS | +39.4 / +13.2 ps | 7,170 (7,044) | 126, 9, 11.7 um | 0.14 / 0.13% | 4.19 mW | 600 |
-| `shuksan_vrt_1150` | A | SIGNOFF PASS | +80.1 / +9.3 ps | 23,887 (22,669) | 1,218, 87, 12.6 um | 1.32 / 1.35% | 227.2 mW | 600 |
-| `vrt_proj_1150_b` | B | SIGNOFF PASS | +37.3 / +12.4 ps | 7,484 (7,358) | 126, 9, 11.7 um | 0.15 / 0.15% | 4.36 mW | 600 |
-| `shuksan_vrt_1150_b` | B | every check passed, power, IR and levels in a second call | +80.1 / +9.3 ps | | | 1.32 / 1.35% | 227.3 mW | 602 |
-| `vrt_stripe_1150_c` | C | SIGNOFF PASS | +13.8 / +14.3 ps | 16,068 (15,760) | 28 used, 280 left | 0.44 / 0.40% | 53.29 mW | 602 |
-| `shuksan_vrt_1150_c` | C | SIGNOFF PASS | +80.0 / +9.3 ps | 23,887 | | 1.32 / 1.35% | 227.4 mW | 602 |
+| `vrt_stripe` | A, B | SIGNOFF PASS | +15.1 / +14.0 ps | 15,941 (15,633) | 308, 22, 11.8 um | 0.41 / 0.38% | 50.68 mW | 603 |
+| `vrt_proj` | A | SIGNOFF PASS | +34.9 / +14.1 ps | 7,087 (6,961) | 126, 9, 11.8 um | 0.13 / 0.13% | 3.84 mW | 603 |
+| `shuksan_vrt` | A | SIGNOFF PASS | +73.0 / +14.6 ps | 23,468 (22,264) | 1,204, 86, 12.5 um | 1.26 / 1.29% | 215.22 mW | 603 |
+| `shuksan_vrt_eco` | A | SIGNOFF PASS | +28.9 / +15.5 ps | 23,154 (21,938) | 1,216, 87, 12.5 um | 1.26 / 1.29% | 215.28 mW | 603 |
+| `vrt_proj_b` | B, C | SIGNOFF PASS | +31.1 / +11.0 ps | 7,402 (7,276) | 126, 9, 11.8 um | 0.14 / 0.14% | 4.01 mW | 603 |
+| `shuksan_vrt_b` | B | SIGNOFF PASS | +73.0 / +14.6 ps | 23,468 (22,264) | as `shuksan_vrt` | 1.26 / 1.29% | 215.38 mW | 603 |
+| `shuksan_vrt_eco_b` | B | SIGNOFF PASS | +28.9 / +15.5 ps | 23,154 (21,938) | as `shuksan_vrt_eco` | 1.26 / 1.29% | 215.45 mW | 603 |
+| `vrt_stripe_c` | C | SIGNOFF PASS | +15.1 / +14.0 ps | 15,941 (15,633) | 28 used, 280 left | 0.41 / 0.38% | 50.68 mW | 603 |
+| `shuksan_vrt_c` | C | SIGNOFF PASS | +73.0 / +14.6 ps | 23,468 (22,264) | as `shuksan_vrt` | 1.26 / 1.29% | 215.40 mW | 603 |
+| `shuksan_vrt_eco_c` | C | SIGNOFF PASS | +28.9 / +15.5 ps | 23,154 (21,938) | as `shuksan_vrt_eco` | 1.26 / 1.29% | 215.47 mW | 603 |
+| `vrt_stripe_1150` | A, B | SIGNOFF PASS | +13.8 / +13.5 ps | 16,068 (15,760) | 308, 22, 11.9 um | 0.44 / 0.40% | 53.28 mW | 603 |
+| `vrt_proj_1150` | A | SIGNOFF PASS | +39.4 / +13.2 ps | 7,170 (7,044) | 126, 9, 11.7 um | 0.14 / 0.13% | 4.19 mW | 603 |
+| `shuksan_vrt_1150` | A | SIGNOFF PASS | +80.1 / +9.3 ps | 23,887 (22,669) | 1,218, 87, 12.6 um | 1.32 / 1.35% | 227.17 mW | 603 |
+| `vrt_proj_1150_b` | B, C | SIGNOFF PASS | +37.3 / +12.4 ps | 7,484 (7,358) | 126, 9, 11.7 um | 0.15 / 0.15% | 4.36 mW | 603 |
+| `shuksan_vrt_1150_b` | B | SIGNOFF PASS | +80.1 / +9.3 ps | 23,887 (22,669) | as `shuksan_vrt_1150` | 1.32 / 1.35% | 227.34 mW | 603 |
+| `vrt_stripe_1150_c` | C | SIGNOFF PASS | +13.8 / +14.3 ps | 16,068 (15,760) | 28 used, 280 left | 0.44 / 0.40% | 53.29 mW | 603 |
+| `shuksan_vrt_1150_c` | C | SIGNOFF PASS | +80.0 / +9.3 ps | 23,887 (22,669) | as `shuksan_vrt_1150` | 1.32 / 1.35% | 227.36 mW | 603 |
 
-Revision A's tops were signed off on these layouts before run 600's build
-(figures in `runs/signoff.csv`); their IR is read from revision C's tops,
-whose DEFs are the same. Own checks on the spare base: scan shift through
-every chain, flat timing (revision A +30.7 / +13.2 ps, skew 44.0 ps; grade
-+17.2 / +9.8 ps; revisions B and C +26.0 / +11.6 ps), SLVT 1.1% and 1.8%,
-spare checks, the late change's budget (677 of 1,500 cells), revision B's
-budgets (315 of 348, 314 of 352) and equivalence, revision C's metal-only,
-latency (within 0.49 ps of the start), change-path and four-state checks:
-all pass.
+Revision C's stripes are revision A's routed stripes with 60 nets rerouted
+on M1 to M5 and no cell added, removed, moved or resized (run 602).
+Revisions B and C change no top cell, so their tops' DEFs equal revision
+A's. The tops' power counts each stripe and the front end with its own
+run's figure, and each memory with its Liberty view plus the
+specification's macro figure (Integration notes, Power). Timing and power
+through the SRAMs rest on their typical-only views, so those figures are
+estimates.
+
+Own checks in run 603: scan shift through every chain, flat timing
+(revision A +30.7 / +13.2 ps, skew 44.0 ps; late change +30.7 / +11.8 ps;
+grade +17.2 / +9.8 ps; revisions B and C +26.0 / +11.6 ps), SLVT 1.1% and
+1.8%, IR drop of the levels added 1.670 / 1.668% (grade 1.761 / 1.759%),
+spare checks on every level, the late change's budget (677 of 1,500
+cells), revision B's budgets (315 of 348, 314 of 352; 0 of 200 at each
+top) and equivalence, revision C's latency (3,537 sinks within 0.49 ps of
+the start) and the four-state checks: all pass. CI (`.ci/run` in a fresh
+clone, empty `HOME`) passed 13 of 13 steps in 22 minutes at commit
+8d7df65, revision C's bench on its RTL among them, and `make handoff`
+wrote every revision's and grade's views from run 603's layouts (runs 601
+and 603).
 
 Open in release 1.3:
 
-- **The release call has not been run.** Seventeen configurations, split
-  by revision with `make signoff-revision_a`, `-revision_b` and
-  `-revision_c` and `SIGNOFF_ARGS=--release`, each in a clean checkout of
-  one commit; until then nothing of release 1.3 is released, and CI has
-  not been run on this release's last commit.
-- Revision B's three tops: `power`, `ir` and `levels` were run again on
-  their own after revision A's partitions (run 602), so no single run of
-  theirs has yet given SIGNOFF PASS.
+- Revision B's front end, and so revision C's, is at 77.4% and 77.6%
+  placed utilization against the flow's own 75% ceiling: three trials
+  within the ECO's budget reached 77.05% and 77.19% at best, and the
+  budget allows no less than 76.66% and 76.91% (run 601;
+  `signoff/pending`, `revision_b_placed_utilization`).
 - The tops' supply grid differs from release 1.2's at 75 and 112 shape ends
-  next to the partitions (`signoff/pending`, `release_1_2_supply_grid`).
-- Revision B's front end is at 77.4% and 77.6% placed utilization against
-  the flow's own 75% ceiling (`signoff/pending`,
-  `revision_b_placed_utilization`).
+  next to the partitions, where the rails end against the partitions'
+  abstracts (`signoff/pending`, `release_1_2_supply_grid`); the own
+  floorplan comparison of the tops fails on these 8 supply items.
+- Sign-off's `lock` check had no locked limits beside the clean checkout
+  and was not applicable in run 603; `signoff lock` in the project's own
+  folder at the same commit passed.
 - The top's `fab_clk` domain has no spare flop, and 14 leaves of its `clk`
   tree drive spare flops alone.
-- Surviving mutants outside revision C's logic (stripe 2, top 3) have no
-  new test yet.
-- `make handoff-revision_c` ran before revision B's front-end abstract took
-  the wires' own shapes on M3, and has not been run since.
+- Five of sign-off's mutants stay alive in revision A's draw (stripe 2,
+  top 3; run 502): none of them shows at the top's ports, or only in the
+  cycle of a handshake that the Interface manual leaves open, so no test
+  was added.
 
-### Release 1.2
+### Release 1.3
+
+Release 1.3 is the commit that records this section. It builds islands of
+spare cells into every level of both grades, lays out and signs off
+revisions A and B again on them, and adds revision C, the filled block's
+count of valid neighbours as its confidence, as a metal-only ECO of each
+grade's routed stripe on 28 of its spares. Its build and sign-off are those
+of commit cdfec0a (run 603): `make -j4 THREADS=4 signoff
+SIGNOFF_ARGS=--release` in a clean checkout gave SIGNOFF PASS under the
+release bars for all seventeen configurations in one call, the twelve of
+release 1.2 and `vrt_stripe_c`, `vrt_stripe_1150_c`, `shuksan_vrt_c`,
+`shuksan_vrt_eco_c` and `shuksan_vrt_1150_c`, and no run had to be
+repeated. Later commits differ from cdfec0a only in documents. Every own
+check of every revision and grade passed but two items listed in
+`signoff/pending`: revision B's front-end placed utilization (77.4% and
+77.6% against the flow's own 75%, now also revision C's, a target missed
+after three trials with the ECO's cell budget as its limit, run 601), and
+the tops' supply grid against release 1.2's (75 and 112 shape ends at the
+partitions' edges, run 600). Left as estimates or unchecked, in every
+revision and grade: timing and power through the memories (typical-only
+views), DRC outside the sampled windows, crosstalk, the drop that a real
+M8 grid adds between its crossings with the M7 straps, and the mutants
+that the bench leaves alive. The `fab_clk` domain has no spare flop.
+
+## Release 1.2
 
 The figures below come from the sign-off runs recorded under [runs/](runs/)
 and from the project's own checks. Revision A's layouts are those of
