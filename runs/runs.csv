@@ -72,3 +72,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 601,vrt_proj_b and shuksan_vrt_eco,revision B front-end ECO and late change on the spare base: budgets 315/348 and 314/352; late change 677/1500; area trials best 77.05%/77.19%,23.4,0.0,11.9,-,0,1213.8
 602,vrt_stripe_c and tops of revision C,metal-only ECO on 28 spares; five configurations SIGNOFF PASS in the working build,15.1,0.0,14.0,0,0,-
 603,all levels of revisions A B and C in both grades,make signoff from a clean checkout with the release bars: all seventeen SIGNOFF PASS in one call; own checks pass but the two pending items,13.8,0.0,9.3,0,0,-
+604,shuksan_vrt and shuksan_vrt_1150 (power grid stage),probe: top grid cut against release 1.2 partition abstracts equals release 1.2 grid; base grade no new conflict with release 1.3 partitions; grade 15 shapes of one M5 strap over a stripe wire,-,-,-,-,-,-

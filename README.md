@@ -88,7 +88,12 @@ Open in release 1.3:
 - The tops' supply grid differs from release 1.2's at 75 and 112 shape ends
   next to the partitions, where the rails end against the partitions'
   abstracts (`signoff/pending`, `release_1_2_supply_grid`); the own
-  floorplan comparison of the tops fails on these 8 supply items.
+  floorplan comparison of the tops fails on these 8 supply items. A probe
+  (run 604) found that a top grid cut against release 1.2's partition
+  abstracts equals release 1.2's in both grades and, in the base grade,
+  meets nothing of release 1.3's partitions that their own grid does not;
+  in the 1.15 GHz grade one M5 strap would overlap a stripe wire. Adopting
+  it re-lays every top and needs a new release call, not made.
 - Sign-off's `lock` check had no locked limits beside the clean checkout
   and was not applicable in run 603; `signoff lock` in the project's own
   folder at the same commit passed.
@@ -111,13 +116,15 @@ SIGNOFF_ARGS=--release` in a clean checkout gave SIGNOFF PASS under the
 release bars for all seventeen configurations in one call, the twelve of
 release 1.2 and `vrt_stripe_c`, `vrt_stripe_1150_c`, `shuksan_vrt_c`,
 `shuksan_vrt_eco_c` and `shuksan_vrt_1150_c`, and no run had to be
-repeated. Later commits differ from cdfec0a only in documents. Every own
+repeated. Later commits differ from cdfec0a only in documents, the open items'
+wording and an own probe script (run 604). Every own
 check of every revision and grade passed but two items listed in
 `signoff/pending`: revision B's front-end placed utilization (77.4% and
 77.6% against the flow's own 75%, now also revision C's, a target missed
 after three trials with the ECO's cell budget as its limit, run 601), and
 the tops' supply grid against release 1.2's (75 and 112 shape ends at the
-partitions' edges, run 600). Left as estimates or unchecked, in every
+partitions' edges, run 600; run 604 shows how the base grade could keep
+release 1.2's). Left as estimates or unchecked, in every
 revision and grade: timing and power through the memories (typical-only
 views), DRC outside the sampled windows, crosstalk, the drop that a real
 M8 grid adds between its crossings with the M7 straps, and the mutants
