@@ -59,6 +59,15 @@ read against release 1.2's abstracts lists 4 shapes more than release
 1.2's own grid: M5 strap ends of VDD and VSS at x 184.7 and 184.9 um that
 run into the front end's obstructions there (y 151.3 to 155.1 um).
 
+A second attempt kept release 1.3's abstracts in the top and added release
+1.2's partition obstructions on M1 to M5 and V1 to V4 as block
+obstructions while the grid was made (``scripts/grid_keepout.tcl``, 7,271
+obstructions, destroyed again after ``pdngen``), base grade only. The grid
+stage then differed from release 1.2's in 5 of the 8 supply items (VDD
+M5, VSS M2 to M5) instead of all 8: release 1.3's own obstructions still
+cut some ends where release 1.2's did not, so the union is no way to keep
+release 1.2's grid.
+
 What it means
 -------------
 
