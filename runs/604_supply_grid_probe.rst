@@ -74,8 +74,10 @@ What it means
 The open item's earlier reason, that no layout of the partitions with
 spare cells can give release 1.2's grid ends, is wrong for the base grade:
 there the top can keep release 1.2's grid, cut against release 1.2's
-obstructions, without a conflict that this probe sees. In the grade the
-stripe's router would have to keep the band under that strap free. Both
+obstructions, without a conflict that this probe sees. The second attempt shows that the grid stage would have to
+read release 1.2's abstracts alone, and the later stages release 1.3's. In
+the grade the stripe's router would also have to keep the band under that
+strap free. Both
 change every top's layout (and the grade's stripe), and so need the
 layouts, the late change and revisions B and C to be laid out and signed
 off again in a new release call. That has not been done; the item stays
