@@ -48,8 +48,8 @@ specification's macro figure). Each verdict line reads, for example::
   SIGNOFF PASS shuksan_vrt_b: 30 passed; not applicable: lock, antenna, rebuilt, faults
   SIGNOFF PASS shuksan_vrt_1150: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-``lock`` is not applicable in a clone that has no locked limits beside it
-("there is no ../shared/lock, so nothing was compared"); ``signoff lock``
+``lock`` is not applicable in a clone that has no locked limits beside it,
+and sign-off says so and compares nothing; ``signoff lock``
 in the project's own folder at the same commit passed (9 locked files, 0
 missing or changed; 0 open rows off the locked list). The kit has no
 antenna rules, no configuration lists a rebuilt view or a fault, and only
