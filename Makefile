@@ -295,6 +295,11 @@ $(addprefix signoff-,$(SIGNOFF_CALLS)): signoff-%: $$(SIGNOFF_LAYOUTS)
 fourstate:
 	SIM_RUN='$(SIM_FOURSTATE)' scripts/fourstate.sh $(BUILD)/fourstate
 
+# cycles a field for each content of the throughput cases, on revision C's RTL
+.PHONY: throughput-content
+throughput-content: revision_c-source
+	SIM_BUILD='$(SIM_VERILATE)' THREADS=$(THREADS) scripts/throughput_content.sh $(REVISION_C_SOURCE) $(BUILD)/throughput_content
+
 # Small pictures of every level for the documents (doc/images, committed):
 # the placement with its cell density, blocks and regions, from the last
 # placement stage whose DEF is kept, and the final signal routing.

@@ -73,3 +73,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 602,vrt_stripe_c and tops of revision C,metal-only ECO on 28 spares; five configurations SIGNOFF PASS in the working build,15.1,0.0,14.0,0,0,-
 603,all levels of revisions A B and C in both grades,make signoff from a clean checkout with the release bars: all seventeen SIGNOFF PASS in one call; own checks pass but the two pending items,13.8,0.0,9.3,0,0,-
 604,shuksan_vrt and shuksan_vrt_1150 (power grid stage),probe: top grid cut against release 1.2 partition abstracts equals release 1.2 grid; base grade no new conflict with release 1.3 partitions; grade 15 shapes of one M5 strap over a stripe wire,-,-,-,-,-,-
+605,shuksan_vrt (RTL simulation of revision C),throughput by content: 32532 to 59389 cycles a field at two lanes and 65062 to 65121 at one lane; every beat checked,-,-,-,-,-,-
