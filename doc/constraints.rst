@@ -145,10 +145,10 @@ constants by the top and get no budget. They are bounded by a
 left unconstrained.
 
 In ``shift`` mode both clocks run at 10 ns and every port, scan ports
-included, has a budget of 3000 ps in and out. At the top the reset pins are
-bounded there as in ``func``, by one period of 10 ns, with no hold check. On the top,
-``scan_in[23]`` and ``scan_out[23]`` belong to the ``fab_clk`` chain and are
-timed on that clock.
+included, has a budget of 3000 ps in and out, but for the top's reset pins.
+These are bounded there as in ``func``, by one period of 10 ns, with no hold
+check. On the top, ``scan_in[23]`` and ``scan_out[23]`` belong to the
+``fab_clk`` chain and are timed on that clock.
 
 The layout flow reads the ``func`` file with the case analysis on
 ``scan_en`` and ``test_mode`` removed, so that shift paths get hold repair

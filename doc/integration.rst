@@ -58,20 +58,9 @@ registers as the clock tree paths of ``clk`` and ``fab_clk``, at each
 corner.
 
 Both reset pins are asserted asynchronously and released through a
-two-stage synchronizer of their own clock. A pulse must last at least three
-cycles of that clock. Neither reset disturbs the other domain.
-
-=================  ============================================================
-Reset              Effect
-=================  ============================================================
-``rst_n``          ``src_prev_ready``, ``src_next_ready`` and ``out_valid``
-                   fall at the third ``clk`` edge after the pin falls. The
-                   hit flags are cleared in the 16 cycles after release, and
-                   both ready outputs stay low until that is done.
-``fab_rst_n``      ``rr_out_valid`` falls at the third ``fab_clk`` edge after
-                   the pin falls, and ``rr_in_*`` is ignored until the
-                   synchronized release reaches the pipeline.
-=================  ============================================================
+two-stage synchronizer of their own clock, and neither reset disturbs the
+other domain. The minimum pulse, and the edges at which each reset acts at
+the ports, are given in Interface, Resets.
 
 Port budgets
 ------------
@@ -101,8 +90,10 @@ mode the scan ports carry no data, so setup from ``scan_in`` and to
 ``scan_out`` is not checked, while hold is. ``rst_n`` and ``fab_rst_n``
 have no budget of their own. Each is bounded by a maximum delay of one
 period of its clock from the pin (943 and 1250 ps), without clock latency,
-and has no hold check. In the ``shift`` mode every port, resets and scan
-ports included, has 3000 ps in and out at the 10 ns period.
+and has no hold check. In the ``shift`` mode every port but the resets and
+the scan controls, which are held at 1, has 3000 ps in and out at the 10 ns
+period, and each reset pin is bounded by one shift period from the pin, as
+in ``func``, with no hold check.
 
 The base budgets are those of ``constraints/shuksan_vrt_func.sdc``. The late
 change keeps them except on the output stream and on ``rr_out_*``.
@@ -437,10 +428,11 @@ stripe views it takes.
 Folder                Layouts                                             Constraints
 ====================  ==================================================  ===================================================
 ``base``              ``build/LEVEL/6_final.*``                           ``constraints/LEVEL_func.sdc`` and ``_shift.sdc``
-``eco``               the top in ``build/shuksan_vrt_eco/``,              the top's in ``HANDOFF_ECO_SDC``, by default
-                      a partition that the change touches in              ``eco/shuksan_vrt_eco_func.sdc`` and
-                      a folder of its name below that                     ``eco/shuksan_vrt_eco_shift.sdc``; a partition's
-                                                                          as in the base
+``eco``               the top in ``build/shuksan_vrt_eco/``,              the top's in ``HANDOFF_ECO_SDC``: the base's
+                      a partition that the change touches in              ``func`` and ``shift`` files with the late change's
+                      a folder of its name below that                     patch applied, as the change's build writes them in
+                                                                          ``build/shuksan_vrt_eco/constraints/``; a
+                                                                          partition's as in the base
 ``revision_b/base``   the top in ``build/revision_b/shuksan_vrt/``,       as in the base
                       the front end in ``build/revision_b/vrt_proj/``
 ``revision_b/eco``    the top in ``build/revision_b/shuksan_vrt_eco/``    the top's as in ``eco``, a partition's as in the

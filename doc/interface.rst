@@ -9,11 +9,12 @@ Conventions
 -----------
 
 Every port is sampled at the rising edge of its clock. A valid/ready
-transfer completes at an edge where both are 1. A credit link has no ready.
-The sender holds one credit for each free entry of the receiver's buffer,
-spends one with each transfer, and gets it back from a one-cycle pulse on
-the credit wire when the receiver frees that entry. After reset every sender
-holds as many credits as the receiver has entries.
+transfer completes at an edge where both are 1. A source may lower valid or
+change its word at an edge where no transfer completes. A credit link has no
+ready. The sender holds one credit for each free entry of the receiver's
+buffer, spends one with each transfer, and gets it back from a one-cycle
+pulse on the credit wire when the receiver frees that entry. After reset
+every sender holds as many credits as the receiver has entries.
 
 Record and block formats
 ------------------------
@@ -85,7 +86,7 @@ Port                          Dir    Clock     Description
 ``rr_out_valid``              out    fab_clk   read-return word present
 ``rr_out_data[319:0]``        out    fab_clk   read-return word
 ``scan_en``                   in               scan shift enable
-``test_mode``                 in               test mode, 1 in scan
+``test_mode``                 in               1 in scan; reaches no logic
 ``scan_in[23:0]``             in               scan chain inputs
 ``scan_out[23:0]``            out              scan chain outputs
 ============================  =====  ========  ==============================
@@ -119,13 +120,15 @@ other is 1 to 7 ahead of it, modulo 16. At a difference of 8 the previous
 stream counts as the older. Once both streams run, field numbers are not
 compared again.
 
-While a stream discards after reset its ready is high every other cycle. A
-stream whose row start or field opening waits for the band (see Rows, markers
-and the band) may take up to five more words, into its capture register and
-its four-word buffer, before its ready falls.
+While a stream discards, after reset or again after a field-number
+mismatch, its ready is high every other cycle. After a mismatch it first
+rises at the third edge after the edge that takes the second field-start
+word. A stream whose row start or field opening waits for the band (see
+Rows, markers and the band) may take up to five more words, into its
+capture register and its four-word buffer, before its ready falls.
 
 A stream also stalls at the start of a source row that could target a band
-row that the stripes still hold (see Band rows).
+row that the stripes still hold (see Rows, markers and the band).
 
 Projection
 ----------
@@ -277,19 +280,36 @@ Throughput
 At two lanes each stream takes one word a cycle while its lane is free. A
 lane spends one cycle on each marker, and a stream of a whole field sends 131
 of them (130 row markers, for the rows whose end raises ``F``, and one at the
-field's end). With both streams and the output never stalling, a field
-therefore takes exactly 32,532 cycles in steady state: its field-start word,
-32,400 blocks and 131 marker cycles. Every other configuration word, a floor
-word of revision B included, adds one cycle of its stream. At one lane the
-two streams share the lane and a field takes about twice as long.
+field's end). With both streams and the output never stalling, a field takes
+exactly 32,532 cycles in steady state, counted between the field-start words
+that a stream takes, while every stripe lane keeps up with its requests, as
+with zero, uniform or natural motion: its field-start word, 32,400 blocks and
+131 marker cycles. Every other configuration word, a floor word of revision
+B included, adds one cycle of its stream.
+
+A request waits for a write of its bank and a readout read waits for the
+requests (Where requests meet), so content that aims many requests at one
+bank of one stripe takes longer. In run 605 random records took 32,746 to
+33,251 cycles, motion that converges on one stripe from both its neighbours
+36,573, records that all land in bank 0 of their stripe 51,834, and such
+records that also converge on one stripe up to 59,389. These are measured
+cases, not a bound. Beats follow as rows become final, and no output cycle
+is stated beyond that.
+
+At one lane the lane serves the two streams in turn, so a field takes 65,062
+cycles under the same condition, the 32,400 blocks and 131 markers of each
+stream, and 65,116 to 65,121 with random records in run 605. A
+configuration word takes a cycle of its stream while the lane serves the
+other stream, so it adds none to the field while the other stream keeps the
+lane busy.
 
 Read return
 -----------
 
-The read-return pipeline carries each word from ``rr_in_*`` to ``rr_out_*``
-two ``fab_clk`` edges later, in order, and adds no word. ``rr_out_data`` is
-loaded only with a valid word and holds its last value while
-``rr_out_valid`` is 0.
+The read-return pipeline drives each word that it takes from ``rr_in_*`` on
+``rr_out_*`` from the next ``fab_clk`` edge, with ``rr_out_valid`` at 1 for
+one cycle, in order, and adds no word. ``rr_out_data`` is loaded only with a
+valid word and holds its last value while ``rr_out_valid`` is 0.
 
 Resets
 ------
@@ -311,14 +331,16 @@ core (``rst_n``)          ``src_prev_ready``, ``src_next_ready`` and
                           the pin falls, before the logic resets. Every queue
                           empties, the band's hit flags are cleared in 16
                           cycles after release, and both ready outputs stay low
-                          until that is done. The streams then resynchronize as
-                          described under Source streams. The read-return
-                          pipeline is not disturbed.
+                          until that is done. They rise at the 21st ``clk``
+                          edge after the pin rises. The streams then
+                          resynchronize as described under Source streams. The
+                          read-return pipeline is not disturbed.
 fabric (``fab_rst_n``)    ``rr_out_valid`` falls at the third ``fab_clk`` edge
-                          after the pin falls. ``rr_in_*`` is ignored until
-                          the synchronized release reaches the pipeline, and
-                          words taken after that appear on ``rr_out_*`` two
-                          edges later. The core is not disturbed.
+                          after the pin falls. ``rr_in_*`` is ignored up to the
+                          fourth ``fab_clk`` edge after the pin rises, and a
+                          word taken at the fifth edge or later is driven on
+                          ``rr_out_*`` from the next edge, as under Read
+                          return. The core is not disturbed.
 ========================  ======================================================
 
 The reset pins act through their synchronizers in every mode, and
@@ -353,7 +375,8 @@ Port                             Dir    Description
 ``req_credit[4*REQ_PORTS-1:0]``  in     credit of port ``i`` and stripe ``s``
                                         at bit ``4i + s``
 ``rel_row[7:0]``                 in     oldest absolute row that a stripe holds
-``scan_en``, ``test_mode``       in     test controls
+``scan_en``                      in     scan shift enable
+``test_mode``                    in     1 in scan; reaches no logic
 ``scan_in[3:0]``, ``scan_out``   both   four chains
 ===============================  =====  =======================================
 
@@ -382,7 +405,7 @@ Port                       Dir    Description
 ``has_east``               in     static: a neighbour exists on the east
 ``rel_row[7:0]``           out    oldest absolute row that the stripe holds
 ``scan_en``                in     scan shift enable
-``test_mode``              in     test mode
+``test_mode``              in     1 in scan; reaches no logic
 ``scan_in[3:0]``,          both   four chains
 ``scan_out[3:0]``
 =========================  =====  =============================================
@@ -405,10 +428,10 @@ is ``B`` has its last at ``B + 134`` and the next field starts at ``B +
 16``. Row numbers are compared modulo 256, as signed differences unless a
 rule below says otherwise.
 
-Each stream keeps a final row ``F``, -1 after reset. When a stream ends
-source row ``s`` of a field that goes on, it sets ``F`` to the larger of
-``F`` and ``s - 4``. When it ends a field, by its 32,400th block or by an
-early field start, it sets ``F`` to ``B + 134``. Each change of ``F`` is sent
+Each stream keeps a final row ``F``, -1 after reset. When a stream takes
+the last block of source row ``s`` of a field that goes on, it sets ``F``
+to the larger of ``F`` and ``s - 4``. When it ends a field, by its 32,400th
+block or by an early field start, it sets ``F`` to ``B + 134``. Each change of ``F`` is sent
 as a marker on every request port of the lane that projects the stream, to
 all four stripes, behind every request of that stream. A stripe lane records
 ``F`` for each source as markers leave its write stage, so every request

@@ -144,8 +144,10 @@ Throughput
 ----------
 
 At two lanes each stream delivers one word a cycle, so a field takes its
-field-start word, 32,400 blocks and 131 marker cycles, 32,532 in all, against
-the specification's bound of 34,000 cycles scaled to two lanes. Each stripe lane
+field-start word, 32,400 blocks and 131 marker cycles, 32,532 in all while
+every stripe lane keeps up with its requests, as with the workload's natural
+motion, against the specification's bound of 34,000 cycles scaled to two
+lanes. Other content takes longer (Interface, Throughput). Each stripe lane
 receives 0.5 requests a cycle on average. A request costs one read and at
 most one write of its bank, so each bank carries about 0.5 accesses a cycle
 from requests and 0.19 from the readout, which reads each word three times
@@ -181,9 +183,9 @@ outputs low, and reaches the logic one edge later. The top drives each
 partition's ``rst`` from a flop and each partition captures it in one flop,
 while the top's own logic takes a copy delayed by the same two flops, so all
 logic of a domain enters and leaves reset at the same edge. Every flop resets
-synchronously, because no ASAP7 scan flop has an asynchronous reset. A reset
-pulse must last at least three cycles of its clock. What each reset does at
-the ports is given in Interface.
+synchronously, because no ASAP7 scan flop has an asynchronous reset. The
+minimum pulse, and what each reset does at the ports, are given in
+Interface, Resets.
 
 Modes and scan
 --------------

@@ -23,7 +23,7 @@ HANDOFF_PARTITION_LAYOUT_base := $(BUILD)
 # the late change
 HANDOFF_ECO_BUILD ?= $(BUILD)/shuksan_vrt_eco
 HANDOFF_ECO_PARTITIONS ?=
-HANDOFF_ECO_SDC ?= eco/shuksan_vrt_eco_func.sdc eco/shuksan_vrt_eco_shift.sdc
+HANDOFF_ECO_SDC ?= $(HANDOFF_ECO_BUILD)/constraints/shuksan_vrt_func.sdc $(HANDOFF_ECO_BUILD)/constraints/shuksan_vrt_shift.sdc
 HANDOFF_FROM_eco := base
 HANDOFF_BUILT_eco := $(HANDOFF_TOP) $(HANDOFF_ECO_PARTITIONS)
 HANDOFF_TOP_LAYOUT_eco := $(HANDOFF_ECO_BUILD)

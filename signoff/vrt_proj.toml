@@ -76,4 +76,4 @@ reason = "the src bit of a source record is ignored on input (Interface, Record 
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "the front end has no reset synchronizer of its own; test mode acts in the top's reset controls"
+reason = "test_mode reaches no logic at any level; the port is kept for the SoC's test controller"

@@ -76,7 +76,7 @@ reason = "the src bit of a source record is ignored on input (Interface, Record 
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "the front end has no reset synchronizer of its own; test mode acts in the top's reset controls"
+reason = "test_mode reaches no logic at any level; the port is kept for the SoC's test controller"
 
 # Revision B is an ECO on the routed front end of revision A, which stays
 # the start. The new flops join the clock tree's leaves as sinks, and the

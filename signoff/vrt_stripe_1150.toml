@@ -84,4 +84,4 @@ reason = "tied to a constant by the top for each stripe copy"
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "the stripe has no reset synchronizer of its own; test mode acts in the top's reset controls"
+reason = "test_mode reaches no logic at any level; the port is kept for the SoC's test controller"

@@ -83,7 +83,7 @@ reason = "tied to a constant by the top for each stripe copy"
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "the stripe has no reset synchronizer of its own; test mode acts in the top's reset controls"
+reason = "test_mode reaches no logic at any level; the port is kept for the SoC's test controller"
 
 # Revision C is a metal-only ECO on release 1.3's routed stripe, which stays
 # the start: spare cells are connected and their ties cut, and no cell is

@@ -204,7 +204,7 @@ Revision A against the specification's targets:
 | Core skew across the hierarchy at most 100 ps | 34.4 ps at SS over 21,396 registers | 35.4 ps at SS over 21,396 registers | yes | `make flat-timing` |
 | SLVT at most 25% of cells | 1.2% of 92,751 | 2.7% of 93,498 | yes | `make targets` |
 | Static IR drop at most 3% per rail (2.4% top, 0.6% each partition) | levels added 1.70% / 1.76% | levels added 1.76% / 1.76% | yes | runs 200, 204, 401; `make targets` |
-| Throughput, cycles per field at two lanes, at most 34,000 | 32,532 | 32,532 (same RTL) | yes | bench `workload` |
+| Throughput, cycles per field at two lanes, at most 34,000 | 32,532 with the workload's natural motion; other content takes longer ([Interface](doc/interface.rst), Throughput) | 32,532 (same RTL and content) | yes | bench `workload` |
 | Utilization at the start: 53% stripes, 58% front end | 53.2% and 58.0% | 53.3% and 58.1% | yes | `make targets` |
 | Outline 1.9 to 2.1, at most 51,500 um2, channels at most 12 um | 317.844 x 159.300 um, 1.995:1, 50,633 um2; channels 9.97 to 10.02 um | the same outline, places and top pins | yes | runs 204, 401 (`goals`); [Floorplan](doc/floorplan.rst) |
 | Size about 115,000 cells and 24 SRAMs as placed (estimate) | 92,751 cells and 24 SRAMs; planned sizes corrected | 93,498 cells | estimate | [Specification](doc/spec.rst), Sizes |
@@ -406,6 +406,7 @@ make vrt_stripe-gds      # one level to GDS (also vrt_proj, shuksan_vrt)
 make shuksan_vrt_eco-gds # the late change, an ECO on the routed top
 make ci                  # the stripe through scan stitch, equivalence, floorplan check
 make fourstate           # no control output unknown after reset, four-state simulation
+make throughput-content  # cycles a field by record content, revision C's RTL at one and two lanes (run 605)
 make owncheck            # scan shift, flat timing and the targets that signoff does not measure
 make model               # the Murphi models (outside CI)
 signoff run signoff/shuksan_vrt.toml --only lock,design,bench
