@@ -99,6 +99,14 @@ Open in release 1.3:
   folder at the same commit passed.
 - The top's `fab_clk` domain has no spare flop, and 14 leaves of its `clk`
   tree drive spare flops alone.
+- The bench prints, but does not assert, the cycle at which the source
+  ready outputs first rise after a core reset (`core reset: first ready 18
+  and 18 cycles after release`); it asserts only that they stay low through
+  the band's clear. The 21st `clk` edge after the pin that Interface,
+  Resets gives was seen in a simulation outside the bench. The fabric
+  reset's first word, at the fifth edge, is checked cycle by cycle.
+  Sign-off's `lock` check holds the bench equal to the specification's
+  copy, so no assertion was added.
 - Five of sign-off's mutants stay alive in revision A's draw (stripe 2,
   top 3; run 502): none of them shows at the top's ports, or only in the
   cycle of a handshake that the Interface manual leaves open, so no test
